@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------------------
+// cfc_clock_gate.sv
+// Integrated clock gate with scan enable
+// ----------------------------------------------------------------------------
+
+module cfc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx4_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// cfc_sram_2048x39.sv
+// Wrapper of the 2048 x 39 single-port SRAM
+// ----------------------------------------------------------------------------
+
+module cfc_sram_2048x39 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [10:0]   addr,
+  input  logic [38:0]  wdata,
+  output logic [38:0]  rdata
+);
+
+  fakeram7_2048x39 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

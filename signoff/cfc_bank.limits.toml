@@ -1,0 +1,33 @@
+# cfc_bank: the bank partition, placed four times
+
+kind = "block"
+kit  = "asap7"
+
+# Ceiling at twice the planned 19,000 cells
+cells = 38000
+
+[limits]
+# Share of the 2.5% static drop per rail left inside the partition
+ir_drop_pct = 0.75
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
+
+[power.macro_mw]
+fakeram_256x64 = 1.5
+fakeram_32x46  = 0.3
+
+# Core clock, functional mode: 1.10 GHz, setup uncertainty 3%, hold 8 ps
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 0.909
+uncertainty_ns = [0.008, 0.0273]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.3]

@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------------
+// ICGx4_ASAP7_75t_L.sv
+// Simulation model of the clock gate cell
+// ----------------------------------------------------------------------------
+
+// The enable latch is transparent while the clock is low.
+module ICGx4_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
