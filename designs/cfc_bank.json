@@ -1,0 +1,61 @@
+{
+  "top": "cfc_bank",
+  "files": [
+    "rtl/common/cfc_pkg.sv",
+    "rtl/common/cfc_sram_*.sv",
+    "rtl/common/cfc_clock_gate.sv",
+    "rtl/common/cfc_sync.sv",
+    "rtl/bank/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "cfc_tb",
+    "files": [
+      "rtl/codec/*.sv",
+      "rtl/top/*.sv",
+      "tb/cfc_ref_pkg.sv",
+      "tb/cfc_tb*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/cfc_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cfc_bank/config.mk",
+    "sdc": [
+      "constraints/cfc_bank_func.sdc",
+      "constraints/cfc_bank_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,483 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Design, floorplan, budgets and test plan
+.. ----------------------------------------------------------------------------
+
+==========================
+Grumium-CFC Specification
+==========================
+
+1 Design
+========
+
+Grumium-CFC is a page cache for one board DRAM channel of an emulator compute
+chip, which carries eight of them. It keeps the sparse memory of the design
+under emulation compressed in board DRAM and serves two host ports from four
+banks of 128 frames of 128 bytes. A missing frame is read, expanded by the
+codec and written into its bank in 16/LANES cycles. A dirty victim is
+compressed on its way back, and an all-zero frame fills without a board read.
+The block is built in ASAP7 as a top level and two hardened partitions.
+
+============  ============  ==================  ==============  ===============================  =====================
+Level         Module        Instances           Planned cells   Macros                           Layers
+============  ============  ==================  ==============  ===============================  =====================
+grumium_cfc   grumium_cfc   top                 12,000 own      1 x fakeram7_2048x39 (index)     M1-M7, M8-M9 power
+cfc_bank      cfc_bank      u_bank0 to u_bank3  19,000          8 x fakeram_256x64 (data),       M1-M5
+                                                                2 x fakeram_32x46 (tags)
+cfc_codec     cfc_codec     u_codec             22,000          4 x fakeram7_64x256 (staging)    M1-M5
+============  ============  ==================  ==============  ===============================  =====================
+
+LANES, the number of 64-bit decompressor lanes, is set in the package cfc_pkg
+and never overridden at an instance. It takes 8 or 4, the values from four to
+eight that divide a frame's 16 words evenly, and the design is built at 8. The
+units below are one module each, with SRAMs, clock gates and synchronizers
+behind the wrappers cfc_sram_*, cfc_clock_gate and cfc_sync.
+
+=======  ========================  ======================================================================
+Level    Unit                      Function
+=======  ========================  ======================================================================
+top      cfc_port (x2)             port registers, 8 response slots, responses in request order
+top      cfc_xbar                  routes by A[8:7], round-robin per bank, 8 credits per bank, bank wakes
+top      cfc_miss                  one miss per bank, index lookup, board reads, writeback ordering
+top      cfc_index                 2048x39 index cache and its walk after reset
+top      cfc_dram                  board read and write channels, index-table clear
+top      cfc_apb                   APB3 slave in apb_clk, toggle bridge, register file in core_clk
+bank     cfc_bank_*                queue, tag lookup, PLRU, data access, victim readout, fill, replay
+codec    cfc_fill_stage            two 64x256 fill staging SRAMs
+codec    cfc_decomp, cfc_align     header decode, stream pointer, 512-bit alignment shifter
+codec    cfc_lane (x LANES)        bitmap select or base plus delta
+codec    cfc_comp, cfc_wb_stage    class choice and packing, two 64x256 writeback SRAMs
+=======  ========================  ======================================================================
+
+A bank is four-way set associative by 32 sets, with PLRU replacement (an
+invalid way first). It is write-back and blocking, and serves one miss at a
+time while the other banks go on serving hits. Requests younger than a miss
+are cancelled and replayed in order after the fill. The ports, registers and
+protocols are given in the Grumium-CFC Interface.
+
+2 Targets
+=========
+
+The targets below bind every level. Sign-off holds them in the limits files.
+
+=========================  ========================================================================
+Target                     Value
+=========================  ========================================================================
+Core clock                 1.10 GHz (909.1 ps), then 1.15 GHz (869.6 ps) by timing ECO
+APB clock                  100 MHz, asynchronous to the core clock
+Corners                    setup at SS, 0.63 V, 100 C with 5% OCV (10% on SRAMs), hold at SS and FF
+Uncertainty                setup 3% of the period (27.3 ps, 26.1 ps), hold 8 ps
+Modes                      func, and shift with scan_en = 1 and both clocks at 100 MHz
+Port budgets outside       host 40% of the period, board DRAM 50%, APB 4 ns, scan 40% of 10 ns
+Hit throughput             one read or full write hit per port per cycle, to distinct banks
+Hit latency                at most 10 core cycles without contention (planned 8)
+Fill latency               at most 11 cycles from staged frame to first bank write (planned 8)
+Fill time                  16/LANES cycles per frame (2 at LANES = 8)
+Skew                       at most 100 ps across the hierarchy
+Vt mix                     SLVT at most 25% of cells at each level, LVT unrestricted
+Idle power                 standard-cell power idle at most 14% of that under the workload
+Static IR drop             2.5% per rail, 1.75% at the top and 0.75% in each partition
+Utilization                bank 52%, codec 54%, top channels at most 12 um wide
+ECO                        at most 5% of standard-cell instances per level, over all rounds
+=========================  ========================================================================
+
+Both revisions are delivered, because 1.15 GHz waits on the qualification of
+the board DRAM channels at that rate. After netlist freeze, function, outlines,
+pins, macros and the clock tree are frozen. ECO rounds on the routed databases
+may resize, swap Vt, buffer and move cells, and each is proved equivalent and
+signed off again. Port budgets scale with the period. Idle power is taken with
+both clocks running and no requests, against the testbench's hit workload.
+
+3 Addresses and formats
+=======================
+
+3.1 Bank memories
+-----------------
+
+The host address fields are given in the Grumium-CFC Interface, section 2.
+256-bit word w of frame F = A[34:7] holds its 64-bit words 4w to 4w+3. Data
+SRAM g of a bank (g = 0 to 7) holds word 8*A[6] + g of a frame in row {set,
+way, A[6]}, so one fill part at LANES = 8 writes all eight. Tag SRAM t holds
+ways 2t and 2t+1 of a set as {valid, dirty, tag} each. It has no write mask,
+so every tag row write is built from the newest copy of the row with any
+update still in the pipeline merged in.
+
+3.2 Board DRAM regions
+----------------------
+
+Board DRAM is addressed in 32-byte beats (29 bits, 16 GB), and software sets
+two regions. The index table at INDEX_BASE holds the 32-bit entry of frame F in
+beat INDEX_BASE + F[27:3], bytes 4*F[2:0] to 4*F[2:0]+3, with the class in bits
+31:29, the slot in bits 17:0 and other bits 0. The whole table is 2^25 beats,
+the reset value of CLEAR_BEATS. The frame store at STORE_BASE gives slot s the
+beats STORE_BASE + 4s to STORE_BASE + 4s + 3, of which a frame uses as many as
+its class needs. Slot 0 is never allocated and means no slot, so the store
+holds at most 2^18 - 1 frames (32 MB) per channel.
+
+The index cache is a direct-mapped, write-through copy of the table in the
+2048x39 SRAM, indexed by F[10:0]. Its entry is {valid, F[27:11], class, slot},
+1 + 17 + 3 + 18 = 39 bits.
+
+3.3 Frame classes
+-----------------
+
+A frame is stored as a byte stream, whose byte b is byte b mod 32 of beat b/32,
+with 64-bit words little-endian. The class gives the format and the beats.
+
+=======  ==============================================================  =======
+Class    Stream                                                          Beats
+=======  ==============================================================  =======
+0        all-zero frame, nothing stored                                  0
+1, 2, 3  base (bytes 0 to 7), then 16 signed deltas of 1, 2 or 4 bytes   1, 2, 3
+4, 5, 6  16-bit map (bytes 0 to 1), bytes 2 to 7 zero, nonzero words     1, 2, 3
+7        raw, word i at bytes 8i                                         4
+=======  ==============================================================  =======
+
+In classes 1 to 3, delta i (i = 0 to 15) of d bytes (d = 1, 2, 4) lies at byte
+8 + d*i, and word i is base + sign_extend(delta i) modulo 2^64. The compressor
+writes delta 0 as 0, but a reader adds it anyway. In classes 4 to 6, map bit i
+is set where word i is nonzero, and the nonzero words follow in order from byte
+8. Unused bytes of the last beat are written 0.
+
+The compressor takes nz, the number of nonzero words, and nz_low, the number of
+nonzero words among words 0 to 7. Its candidates are class 0 when nz = 0, class
+1, 2 or 3 when every word minus word 0, as a signed 64-bit value, fits the
+signed 1-, 2- or 4-byte range, class 4 when nz <= 3, class 5 when nz <= 7,
+class 6 when nz <= 11 and 3 <= nz_low <= 7, and class 7 always. It picks the
+candidate with the fewest beats, and the lowest class number among equal
+beats. The reference model of the testbench makes exactly this choice.
+
+Each half of a frame at LANES = 8 comes from a beat pair fixed by the class, so
+the staging reads never wait for the map. The condition on nz_low keeps the
+first half of a class-6 frame within beats 0 and 1.
+
+=======  ===========  =====================================
+Class    First half   Second half
+=======  ===========  =====================================
+1, 4     beat 0       beat 0
+2, 5     beats 0, 1   beats 0, 1
+3, 6     beats 0, 1   beats 1, 2 (base or map held)
+7        beats 0, 1   beats 2, 3
+=======  ===========  =====================================
+
+3.4 Slots and index updates
+---------------------------
+
+A writeback of class 0 keeps the frame's slot (possibly 0) and writes no frame
+beats. Any other class with slot 0 takes NEXT_SLOT, which then counts up. When
+NEXT_SLOT exceeds SLOT_LIMIT the writeback waits with STATUS.SLOT_WAIT set until
+software raises SLOT_LIMIT. Slots are never freed. Every writeback writes its
+index entry to the index cache and, as one beat with four byte strobes, to the
+table. A lookup that finds class 0 or slot 0 fills zeros without a board read.
+Three ordering rules keep a frame consistent:
+
+- A miss whose frame has a writeback not yet accepted by the board channel
+  waits until the last frame beat and the index beat are both accepted. Its
+  first read is issued in a later cycle.
+- The index cache holds the new entry of a writeback before any later lookup
+  of that frame.
+- The board DRAM controller completes a read after every write it accepted
+  earlier (Grumium-CFC Integration Notes, section 2).
+
+4 Pipelines and latencies
+=========================
+
+The hit pipeline of a read without contention is given below. Edge 0 is the
+core_clk edge that takes the request, and each row names what that edge loads.
+
+====  =============================  ===========================================
+Edge  Loaded                         Logic ahead of it
+====  =============================  ===========================================
+0     port input register            host request taken
+1     bank request channel register  route by A[8:7], round-robin, credit
+2     bank input register            none
+3     tag SRAM read                  row address from the input register
+4     way register                   four tag compares, merged-row select
+5     data SRAM read                 row {set, way, A[6]}
+6     bank output register (brsp)    word select
+7     response channel register      none
+8     port output register           response slot, rsp_valid high
+====  =============================  ===========================================
+
+The planned hit latency is 8 cycles against the limit of 10. The way is
+registered after the compare because a netlist frozen at 1.10 GHz must reach
+1.15 GHz by sizing alone (section 8.3). A write hit to a clean frame writes its
+dirty bit into the single-port tag SRAM. The next request then reuses the
+merged lookup if it is to the same set, and otherwise waits one cycle. A
+partial write reads the word first and costs one more cycle. In the fill
+pipeline below, edge 0 writes the frame's last board beat into the fill staging
+SRAM.
+
+====  =====================================  ======================================
+Edge  Loaded                                 Logic ahead of it
+====  =====================================  ======================================
+0     last beat in staging, dec_valid in     none
+      the codec input register
+1     first beat pair read                   staging address by class
+2     window register, second pair read      none
+3     shifted window                         header decode, stream pointer, shifter
+4     lane results                           bitmap select or 64-bit add
+5     codec output register (fill_valid)     part select
+6     fill channel register                  none
+7     bank fill input register               none
+8     first data SRAM write                  none
+====  =====================================  ======================================
+
+The planned fill latency is 8 cycles against the limit of 11, and the second
+part follows one cycle later. The stream pointer is a decoded and replicated
+register, so its add and the shifter are separate paths. After the last part
+the bank writes the tag (valid, clean) and replays the missed request and every
+younger one in order. The planned values are replaced by the measured counts
+and their run. The Grumium-CFC Interface, section 7, gives the intervals from
+which the testbench derives these figures.
+
+5 Floorplan
+===========
+
+The top is about twice as wide as it is tall, and data flow from the host ports
+on the west edge to the board DRAM channels on the east edge.
+
+.. code-block:: text
+
+    west                                                                    east
+   +-------+----------------+--+----------------+--+-----------+--+---------+
+   | host0 | u_bank0 (R0)   |cc| u_bank1 (R0)   |cc|           |cc| index   |
+   | port  | SRAM row north |  | SRAM row north |  |  u_codec  |  | SRAM    |
+   |       +----------------+  +----------------+  |           |  | (MY)    |
+   | xbar  |  centre channel root               |  |  staging  |  |         |
+   |       +----------------+  +----------------+  |  SRAMs    |  | miss,   |
+   | host1 | u_bank2 (MX)   |cc| u_bank3 (MX)   |cc|  east     |  | dram    |
+   | port  | SRAM row south |  | SRAM row south |  |           |  |         |
+   +-------+----------------+--+----------------+--+-----------+--+---------+
+    south edge: core_clk, apb_clk, resets, apb_*, scan_*      (cc = 12 um channel)
+
+The planned widths from west to east are 24 um for the west region (cfc_port
+x2, cfc_xbar), 155 um for each bank column, 73 um for the codec and 37 um for
+the east region (index SRAM, cfc_miss, cfc_dram), with three 12 um channels.
+That is 480 um, at the codec's height of 225 um. The bank rows (2 x 100 um)
+have a 12 um centre channel between them.
+
+The bank is designed in R0, with its eight data SRAMs in a row along its north
+edge and its two tag SRAMs beside the request entry on the west. SRAM pins are
+on one edge on M4, so the data SRAMs stand in mirrored pairs whose pins share a
+routing gap. u_bank0 and u_bank1 are placed R0 and u_bank2 and u_bank3 MX,
+which puts every SRAM row on the outer edge and every bank's south edge on the
+centre channel. Host-side bank pins (breq_*, brsp_*, bank_ready, breq_credit)
+are on the west edge, codec-side pins (miss_*, vict_*, fill_*) on the east edge,
+all on M4, and clock, reset and scan pins on the south edge.
+
+The codec's four staging SRAMs are stacked on its east side with their pins
+toward the logic. Its west edge holds vict_*, comp_*, dec_* and fill_*, and its
+east edge stage_* and wb_rd_*. The index SRAM stands east of the codec, flipped
+MY so that its pins face cfc_miss and the board pins. cfc_apb is placed by the
+APB pins on the south edge. Top channels hold only pipeline registers and
+repeaters. Buses between the west region, the channels and the codec cross the
+banks on M6 and M7.
+
+6 Clocking and reset
+====================
+
+core_clk enters on the south edge and runs up the channel between the bank
+columns to a root at the centre channel. From there it branches to the five
+partition clock pins and the top regions, and the top balances each
+partition's insertion delay from its timing view. apb_clk serves only the APB
+side of cfc_apb.
+
+Every partition and every top unit has one root gate (cfc_clock_gate) near its
+clock root, with enable = reset | wake | busy and its scan enable on scan_en.
+Every sender of work (crossbar, bank, codec, cfc_miss, board read channel, APB
+bridge) raises a wake one cycle before its first transfer. Synchronizers and
+the registers that receive a wake or start work sit on the clock ahead of the
+root gate. Register-group gates are inferred in synthesis. The tag and data
+SRAM clock pins of a bank share one leaf level after the root gate.
+
+The skew limit of 100 ps is shared as 40 ps inside a partition, 40 ps between
+partition clock pins and the top's registers, and 20 ps between corners.
+
+Every flip-flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Each level synchronizes its own raw core_rst_n in two stages,
+and the top synchronizes apb_rst_n in apb_clk. Reset behaviour and lengths are
+given in the Grumium-CFC Interface, section 6.
+
+7 Power grid
+============
+
+Partitions have M2 rails and M5 straps, with M5 over every SRAM. The top has a
+mesh on M8 and M9, fed at bumps on a 40 um pitch, with via stacks to its own
+rows and to the partitions' M5 straps. The drops of the levels add, so the
+static IR-drop limit of 2.5% per rail is shared as follows (mV at 0.70 V).
+
+=======================  ======  ========
+Level                    Share   Drop
+=======================  ======  ========
+top grid                 1.75%   12.25 mV
+each partition           0.75%   5.25 mV
+total                    2.5%    17.5 mV
+=======================  ======  ========
+
+The IR analysis takes 1.5 mW for each 256x64 and 64x256 SRAM, 0.3 mW for each
+32x46 and 2.5 mW for the 2048x39. A bank's SRAMs draw 12.6 mW, the codec's 6.0
+mW, and all 45 SRAMs 58.9 mW.
+
+8 Sizes and budgets
+===================
+
+8.1 Cells and outlines
+----------------------
+
+The planned cell counts are 19,000 for the bank, 22,000 for the codec and
+12,000 for the top's own logic, or 53,000 unique and 110,000 placed. They are
+replaced by the counts of the first synthesis and its run. Utilization is
+standard cells, taps and macros over the core, and the planned outlines take
+0.12 um2 a cell.
+
+=========  ==========  ==========================  ==========  ============  ==================
+Level      Cell area   Macro area                  Target      Core area     Planned outline
+=========  ==========  ==========================  ==========  ============  ==================
+cfc_bank   2,280 um2   5,754 um2 (8 x 702.2,       52%         15,450 um2    155 x 100 um
+                       2 x 68.1)                                             (51.8%)
+cfc_codec  2,640 um2   6,224 um2 (4 x 1,556.1)     54%         16,416 um2    73 x 225 um
+                                                                             (54.0%)
+=========  ==========  ==========================  ==========  ============  ==================
+
+The codec takes the top's full height, which sets its width. Both outlines are
+recomputed from the first synthesis on one cell-area basis and fixed at RTL
+freeze, and the top outline follows from section 5.
+
+8.2 Port budgets
+----------------
+
+Every partition input is captured by a flip-flop right inside the pin, through
+at most a mux, and every output comes straight from a flip-flop. Every top path
+between partition pins passes one top register in a channel. A partition pin
+therefore leaves 70% of the period outside and 30% inside.
+
+=========================================================  ========  ========
+Partition pin budget                                       909.1 ps  869.6 ps
+=========================================================  ========  ========
+outside the pin (70%)                                      636.4     608.7
+less top register clock-to-q                               80.0      80.0
+less skew between partition pin and top register           40.0      40.0
+less derate (5% of the period)                             45.5      43.5
+left for the top wire and its repeaters                    470.9     445.2
+inside the pin (30%)                                       272.7     260.9
+left for input buffer and mux after setup and uncertainty  215.4     204.8
+left for output buffer after clock-to-q and uncertainty    165.4     154.8
+=========================================================  ========  ========
+
+A top wire between registers is at most 350 um on M6 and M7, with repeaters in
+a channel, which takes about 200 ps of the 445.2 ps left at 869.6 ps. The top
+ports have the budgets below (outside the pin, then inside).
+
+==================  ==================  ==================  ==================
+Ports               Outside             909.1 ps            869.6 ps
+==================  ==================  ==================  ==================
+host0\_, host1\_    40% of the period   363.6 / 545.5 ps    347.8 / 521.7 ps
+dram\_              50% of the period   454.5 / 454.5 ps    434.8 / 434.8 ps
+apb\_               4 ns of 10 ns       4 / 6 ns            4 / 6 ns
+scan\_              40% of 10 ns        4 / 6 ns            4 / 6 ns
+==================  ==================  ==================  ==================
+
+8.3 Cycle budgets
+-----------------
+
+The cycle budgets bind at 869.6 ps, because the netlist is frozen at 1.10 GHz
+and only sizing follows. Each includes the 40 ps skew share inside a partition.
+Flip-flops are taken at 80 ps clock-to-q and 30 ps setup, and the SRAMs at
+240 ps and 55 ps (218 ps and 50 ps with their 10% derate). The derate of the
+logic is taken as 5% of the period.
+
+===========================================  ========  ========  ======================================
+Path                                         909.1 ps  869.6 ps  Use
+===========================================  ========  ========  ======================================
+SRAM to flip-flop                            526.3     490.0     tag compare into the way register
+flip-flop to flip-flop                       686.3     650.0     each of the two stream pointer paths
+flip-flop to SRAM                            661.3     625.0     way register to data SRAM address
+SRAM to SRAM                                 501.3     465.0     not used, the way is registered
+===========================================  ========  ========  ======================================
+
+For example, the tag cycle is 869.6 - 26.1 (uncertainty) - 43.5 (derate) - 240
+(SRAM clock-to-q) - 30 (setup) - 40 (skew) = 490.0 ps for the compare. The two
+stream pointer paths are the add and decode into the replicated pointer, and
+the pointer through its select fanout and the shifter. Each must fit in 650 ps
+in placed timing at SS before netlist freeze. A stage of 650 ps holds one
+64-bit add, one 8:1 mux of wide words, or one 21-bit compare with a 4-way
+select, and never two of them.
+
+9 Verification and test
+=======================
+
+9.1 Scan
+--------
+
+Every flip-flop is a scan flop, swapped in after placement, and every clock
+gate has its scan enable on scan_en. Each partition has 8 chains. Top chain k
+(k = 0 to 7) joins chain k of every partition instance and the top's own
+core_clk flops, and chain 8 holds the apb_clk flops. Chains are stitched by
+location in layout, so scan_out is tied low in the RTL.
+
+9.2 Testbench
+-------------
+
+The top testbench is self-checking and written from the Grumium-CFC Interface
+by an author other than the RTL's. Its reference model holds the formats of
+section 3 and the cache as a flat memory of frames over the board store. Every
+response is checked in data, id, write flag and per-port order, and every
+writeback in the board memory. The runs are listed below.
+
+==================  ==================================================================================
+Run                 Covers
+==================  ==================================================================================
+test=workload       sustained hits on both ports, the four figures, then an idle window
+test=classes        fills and writebacks of every class, the R1 maps, partial writes, LANES from ID
+test=random         random traffic with random host and board backpressure on every side
+test=order          round-robin order, requests that meet on one word, R2 and R4 sequences
+test=slots          a small SLOT_LIMIT, SLOT_WAIT, then resume after SLOT_LIMIT is raised
+test=wake           each kind of work into idle units after long idle periods
+test=core_reset     core reset alone in mid-traffic and in every APB cycle, at its minimum length
+test=apb_reset      APB reset alone in mid-traffic and in every APB cycle, and both resets together
+test=findings       the counterexamples of the two protocol models
+==================  ==================================================================================
+
+A run may add a seed or a stress level, as in test=random,stress=1. The
+workload run prints the figures hit_throughput_pct, hit_latency_cycles,
+fill_latency_cycles and fill_cycles_per_frame and the times of its workload and
+idle windows. Each reset run makes an access in the first cycle after the reset
+ends. Gate-level runs start from random states and from all ones.
+
+9.3 Protocol models
+-------------------
+
+The miss, writeback and index-update protocol is model-checked in Murphi before
+the bank and cfc_miss RTL (make model, outside CI). The message model holds one
+bank, cfc_miss with its index cache and slot allocator, the codec staging and a
+board channel that accepts writes late. It runs with two frames in one set and
+one index-cache row, one way, and a frame store small enough to run out of
+slots. The bank pipeline model follows the bank cycle by cycle, with one set,
+two ways in one tag row and a third frame that evicts. Both check that every
+request is answered once, that a read returns the last write, that writes to
+one address stay in order and that nothing deadlocks. Each counterexample
+becomes a testbench case.
+
+9.4 Own checks
+--------------
+
+Sign-off covers function, equivalence, crossings, timing, layout and IR drop
+at each level. The project's own scripts cover the rest.
+
+===============================  ==================================================
+Check                            Holds
+===============================  ==================================================
+scan shift simulation            a pattern passes every chain of every level
+four-state reset simulation      no control output is unknown after reset (Icarus)
+flat timing                      setup and hold across the hierarchy, all corners
+hierarchy skew                   at most 100 ps from the clock root to every flop
+idle power                       idle at most 14% of the workload's
+Vt mix                           SLVT at most 25% of cells at each level
+ECO instance count               at most 5% per level, recorded per round
+floorplan check (CI)             utilization, halos, pin sides, macro orientation,
+                                 scan swap and chains, routing layers
+===============================  ==================================================
+
+Each script must be seen to fail once on a bad input kept among the test cases.
+A miss stands in the pending list with its figure until a run meets it.

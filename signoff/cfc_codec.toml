@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# cfc_codec.toml
+# Sign-off configuration of the codec partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/cfc_codec.limits.toml"
+design  = "designs/cfc_codec.json"
+
+[files]
+synth = "build/cfc_codec/1_synth.v"
+odb   = "build/cfc_codec/6_final.odb"
+gds   = "build/cfc_codec/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cfc_codec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cfc_codec_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every partition port is registered inside and every top path between two
+# partition pins passes a top register, so 70% of the period lies outside.
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 10.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 10.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan and crossings
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "raw core reset from the top pin, synchronized in this partition"
