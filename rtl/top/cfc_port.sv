@@ -1,0 +1,208 @@
+// ----------------------------------------------------------------------------
+// cfc_port.sv
+// Host port register and in-order response slots
+// ----------------------------------------------------------------------------
+
+module cfc_port
+  import cfc_pkg::*;
+#(
+  parameter logic PORT = 1'b0
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+  input  logic                          core_rst_n,
+  input  logic                          open,
+
+  // Host request
+  input  logic                          req_valid,
+  output logic                          req_ready,
+  input  logic                          req_write,
+  input  logic [ADDR_W-1:0]             req_addr,
+  input  logic [DATA_W-1:0]             req_wdata,
+  input  logic [BE_W-1:0]               req_be,
+  input  logic [ID_W-1:0]               req_id,
+
+  // Host response
+  output logic                          rsp_valid,
+  input  logic                          rsp_ready,
+  output logic                          rsp_write,
+  output logic [DATA_W-1:0]             rsp_rdata,
+  output logic [ID_W-1:0]               rsp_id,
+
+  // Request to the crossbar
+  output logic                          head_valid,
+  output logic [1:0]                    head_bank,
+  output logic                          head_write,
+  output logic [BADDR_W-1:0]            head_addr,
+  output logic [DATA_W-1:0]             head_wdata,
+  output logic [BE_W-1:0]               head_be,
+  output logic [BTAG_W-1:0]             head_tag,
+  output logic [3:0]                    wake_bank,
+  input  logic                          head_grant,
+
+  // Bank responses, straight from the bank pins
+  input  logic [3:0]                    bank_rsp_valid,
+  input  logic [3:0][BTAG_W-1:0]        bank_rsp_tag,
+  input  logic [3:0][DATA_W-1:0]        bank_rsp_data
+);
+
+  localparam int SLOTS = ROB_DEPTH;
+
+  logic                          gclk;
+  logic                          take;
+  logic                          move;
+  logic                          slot_free;
+
+  logic [SLOT_W-1:0]             alloc_ptr;
+  logic [SLOT_W:0]               reserved;
+  logic [SLOTS-1:0][ID_W-1:0]    slot_id;
+  logic [SLOTS-1:0]              slot_write;
+
+  logic [SLOT_W-1:0]             head_ptr;
+  logic [SLOTS-1:0]              slot_done;
+  logic [SLOTS-1:0][DATA_W-1:0]  slot_data;
+
+  logic [3:0][SLOTS-1:0]         arrive;
+  logic [SLOTS-1:0]              slot_arrive;
+  logic [SLOTS-1:0][DATA_W-1:0]  slot_wdata;
+  logic [SLOTS-1:0]              head_onehot;
+  logic                          head_done;
+  logic [SLOTS-1:0]              head_sel;
+
+  // --------------------------------------------------------------------------
+  // Root clock gate
+  // --------------------------------------------------------------------------
+
+  cfc_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (reset | (reserved != '0)),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Responses arriving from the banks
+  // --------------------------------------------------------------------------
+
+  // The slots are the only top register between the bank pins and the host
+  // response pins. A response is written straight from brsp_* and the head
+  // slot drives rsp_* through the head select.
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign arrive[b][s] = bank_rsp_valid[b]
+                          & (bank_rsp_tag[b][BTAG_W-1] == PORT)
+                          & (bank_rsp_tag[b][SLOT_W-1:0] == SLOT_W'(s));
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    assign slot_arrive[s] = arrive[0][s] | arrive[1][s] | arrive[2][s] | arrive[3][s];
+    assign slot_wdata[s]  = ({DATA_W{arrive[0][s]}} & bank_rsp_data[0])
+                          | ({DATA_W{arrive[1][s]}} & bank_rsp_data[1])
+                          | ({DATA_W{arrive[2][s]}} & bank_rsp_data[2])
+                          | ({DATA_W{arrive[3][s]}} & bank_rsp_data[3]);
+    assign head_onehot[s] = (head_ptr == SLOT_W'(s));
+    assign head_sel[s]    = head_onehot[s] & slot_done[s];
+  end
+
+  // Head response, driven from its slot
+  always_comb begin
+    rsp_write = 1'b0;
+    rsp_id    = '0;
+    rsp_rdata = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      rsp_write = rsp_write | (head_sel[s] & slot_write[s]);
+      rsp_id    = rsp_id | ({ID_W{head_sel[s]}} & slot_id[s]);
+      rsp_rdata = rsp_rdata | ({DATA_W{head_sel[s]}} & slot_data[s]);
+    end
+  end
+
+  assign head_done = |head_sel;
+  assign rsp_valid = head_done;
+  assign move      = head_done & rsp_ready;
+
+  // --------------------------------------------------------------------------
+  // Admission
+  // --------------------------------------------------------------------------
+
+  // A slot freed by this cycle's response handshake is reused at the same
+  // edge, so ready follows rsp_ready. Without it eight slots would hold one
+  // request less than the hit pipeline and lose a cycle in eight.
+  assign slot_free = (reserved != (SLOT_W+1)'(SLOTS)) | move;
+  assign req_ready = core_rst_n & ~reset & open & slot_free
+                   & (~head_valid | head_grant);
+  assign take      = req_valid & req_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (take) begin
+      head_valid <= 1'b1;
+    end else if (head_grant) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      head_bank  <= req_addr[8:7];
+      head_write <= req_write;
+      head_addr  <= {req_addr[34:14], req_addr[13:9], req_addr[6:5]};
+      head_wdata <= req_wdata;
+      head_be    <= req_be;
+      head_tag   <= {PORT, alloc_ptr};
+    end
+  end
+
+  // Wake the target bank from the request pins, a cycle ahead of the send
+  assign wake_bank = ({4{take}} & (4'b0001 << req_addr[8:7]))
+                   | ({4{head_valid}} & (4'b0001 << head_bank));
+
+  // Slot allocation in request order
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_ptr <= '0;
+      reserved  <= '0;
+    end else begin
+      alloc_ptr <= alloc_ptr + SLOT_W'(take);
+      reserved  <= reserved + (SLOT_W+1)'(take) - (SLOT_W+1)'(move);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      slot_id[alloc_ptr]    <= req_id;
+      slot_write[alloc_ptr] <= req_write;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Response slots
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_arrive[s]) begin
+        slot_data[s] <= slot_wdata[s];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (reset) begin
+      slot_done <= '0;
+      head_ptr  <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_arrive[s]) begin
+          slot_done[s] <= 1'b1;
+        end else if (head_onehot[s] & move) begin
+          slot_done[s] <= 1'b0;
+        end
+      end
+      head_ptr <= head_ptr + SLOT_W'(move);
+    end
+  end
+
+endmodule
