@@ -27,13 +27,35 @@ help:
 test: bench
 
 bench:
-	@set -e; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench | tee $(BUILD)/bench_$$level.txt; \
-	  tail -1 $(BUILD)/bench_$$level.txt | grep -q -E '^SIGNOFF (PASS|PARTIAL|OPEN)' ; \
+	@set -e; mkdir -p $(BUILD); for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench; \
 	done
+
+model: model-messages model-pipeline
 
 mutants:
 	signoff run signoff/grumium_cfc.toml --only mutants
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The bench and the bank's flow run side by side. The early sign-off reads the
+# bank as placed, and the codec and top as synthesized.
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) ci-early
+
+ci-function: bench
+
+ci-layout: bank-place bank-check check-floorplan-fails codec-synth top-synth
+
+ci-early:
+	signoff run signoff/cfc_bank.toml --early $(BUILD)/cfc_bank/5_place.odb
+	signoff run signoff/cfc_codec.toml --early $(BUILD)/cfc_codec/1_synth.v
+	signoff run signoff/grumium_cfc.toml --early $(BUILD)/grumium_cfc/1_synth.v
+
+.PHONY: ci-function ci-layout ci-early
 
 # ----------------------------------------------------------------------------
 # Included fragments

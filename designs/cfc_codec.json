@@ -2,9 +2,9 @@
   "top": "cfc_codec",
   "files": [
     "rtl/common/cfc_pkg.sv",
-    "rtl/common/cfc_sram_*.sv",
     "rtl/common/cfc_clock_gate.sv",
     "rtl/common/cfc_sync.sv",
+    "rtl/common/cfc_sram_64x256.sv",
     "rtl/codec/*.sv"
   ],
   "inc": [],
@@ -23,6 +23,9 @@
   "bench": {
     "top": "cfc_tb",
     "files": [
+      "rtl/common/cfc_sram_256x64.sv",
+      "rtl/common/cfc_sram_32x46.sv",
+      "rtl/common/cfc_sram_2048x39.sv",
       "rtl/bank/*.sv",
       "rtl/top/*.sv",
       "tb/cfc_ref_pkg.sv",
@@ -32,7 +35,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=classes",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +stress=1",
+      "+test=order",
+      "+test=slots",
+      "+test=wake",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=findings"
     ],
     "instance": "dut.u_codec"
   },

@@ -37,7 +37,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=classes",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +stress=1",
+      "+test=order",
+      "+test=slots",
+      "+test=wake",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=findings"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,6 +57,16 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name  = "fakeram_32x46"
 model = ["tb/macros/fakeram_32x46.sv"]
 
+# Simulated only, in the top testbench
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# Simulated only, in the top testbench
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["tb/macros/fakeram7_2048x39.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan and crossings
 # ----------------------------------------------------------------------------
