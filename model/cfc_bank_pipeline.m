@@ -37,7 +37,6 @@ type
   part_t    : 0..FILL_PARTS-1;
   beat_t    : 0..VICT_BEATS-1;
 
-
   way_entry_t : record
     valid : boolean;
     dirty : boolean;
@@ -105,9 +104,8 @@ type
     way_stage    : stage_t;
     data_stage   : stage_t;
 
-    -- outputs
+    -- credit output
     breq_credit  : boolean;
-    brsp_valid   : boolean;
 
     -- miss control
     miss_state   : miss_state_t;
@@ -229,7 +227,6 @@ startstate "reset"
   clear_stage(s.data_stage);
 
   s.breq_credit := false;
-  s.brsp_valid  := false;
 
   s.miss_state := MISS_IDLE;
   s.vict_go_q  := false;
@@ -284,7 +281,6 @@ begin
 
   -- pulses and read ports default
   n.breq_credit := false;
-  n.brsp_valid  := false;
   undefine n.tag_rdata;
   undefine n.data_rdata;
 
@@ -407,12 +403,20 @@ begin
       row[w].dirty := true;
       n.tag_ram[st] := row;
     end;
+    -- keep only what the data stage uses
     n.data_stage := s.way_stage;
+    undefine n.data_stage.hit;
+    undefine n.data_stage.reuse;
+    undefine n.data_stage.request.frame;
+    undefine n.data_stage.request.value;
+    if !e.partial then
+      undefine n.data_stage.way;
+      undefine n.data_stage.offset;
+    end;
   end;
 
   -- data stage: merge write of a partial write, response
   if s.data_stage.valid then
-    n.brsp_valid := true;
     e := s.data_stage.request;
     if !e.write & !e.other then
       assert s.data_rdata = e.expect "read returned a stale value";
@@ -579,17 +583,19 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Drain check
+-- Progress check
 -- ----------------------------------------------------------------------------
 
 const
   RETIRE_LIMIT : 24;
 
--- With the queue full, no new requests and the codec answering at once, the
--- head must retire. This stands for a check that nothing deadlocks or
--- livelocks. A stuck state with a free entry leads to a stuck state with a
--- full queue, because its credits are still with the host, and every retire
--- is of the oldest request, so the check covers every request.
+-- With the queue full, no miss in progress, no new requests and the codec
+-- answering at once, the head must retire. This stands for a check that
+-- nothing deadlocks or livelocks. A stuck state with a free entry leads to a
+-- stuck state with a full queue, because its credits are still with the host.
+-- A miss always runs to its end when the codec answers, and retires nothing
+-- on the way, so a stuck state within a miss leads to a checked one. Every
+-- retire is of the oldest request, so the check covers every request.
 function head_retires(b : bank_t) : boolean;
 var
   c    : bank_t;
@@ -728,4 +734,4 @@ invariant "quiet state holds every write"
   end;
 
 invariant "full queue makes progress"
-  s.count = QUEUE -> head_retires(s);
+  (s.count = QUEUE & s.miss_state = MISS_IDLE) -> head_retires(s);
