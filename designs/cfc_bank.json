@@ -58,8 +58,7 @@
   "flow": {
     "config": "flow/cfc_bank/config.mk",
     "sdc": [
-      "constraints/cfc_bank_func.sdc",
-      "constraints/cfc_bank_shift.sdc"
+      "constraints/cfc_bank_func.sdc"
     ]
   },
   "goal": {

@@ -57,8 +57,7 @@
   "flow": {
     "config": "flow/cfc_codec/config.mk",
     "sdc": [
-      "constraints/cfc_codec_func.sdc",
-      "constraints/cfc_codec_shift.sdc"
+      "constraints/cfc_codec_func.sdc"
     ]
   },
   "goal": {

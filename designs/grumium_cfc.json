@@ -63,8 +63,7 @@
   "flow": {
     "config": "flow/grumium_cfc/config.mk",
     "sdc": [
-      "constraints/grumium_cfc_func.sdc",
-      "constraints/grumium_cfc_shift.sdc"
+      "constraints/grumium_cfc_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Flow settings of the bank partition
+# ----------------------------------------------------------------------------
+
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = cfc_bank
+export PLATFORM        = asap7
+
+BANK_RTL ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/bank/*.sv))
+export VERILOG_FILES   = $(PROJECT_ROOT)/rtl/common/cfc_pkg.sv \
+                         $(filter-out %/cfc_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))) \
+                         $(BANK_RTL)
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/cfc_bank_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export CORNER                 = WC
+export ASAP7_USE_VT           = LVT SLVT
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export CLOCK_GATE_CELL        = ICGx2_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS   = 8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Cells (with every flop as its scan twin), taps and macros over the core
+export CORE_UTIL_PCT          = 52
+export LEVEL_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/cfc_bank/floorplan.tcl
+
+# The SRAM row fixes the width, the utilization fixes the height. Set both
+# here once the outline is frozen. The codec spans two bank rows and the
+# centre channel and stacks four 46.8 um SRAMs with 6 um gaps, so the bank
+# core is never lower than 97.2 um. That also leaves two M4 tracks a pin for
+# the 827 pins of the east edge.
+export CORE_WIDTH             =
+export CORE_HEIGHT            =
+export CORE_HEIGHT_MIN        = 97.2
+export CORE_MARGIN            = 1.08
+
+# The x halo cuts every row out of the pin channels between SRAM pairs,
+# which are kept for the SRAM pin wires (278 pins on 222 M3 and 166 M5
+# tracks). SRAM drivers and hold buffers stand at the channel mouths below
+# the row. The row spans the core, so the edge pins stay below it.
+export PIN_CHANNEL            = 8.0
+export EDGE_CORRIDOR          = 0.0
+export TAG_INSET              = 10.0
+export MACRO_HALO_X           = 4.0
+export MACRO_HALO_Y           = 1.5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M5
+export PLACE_ROUTABILITY      = 1
+export PLACE_DENSITY          = 0.62

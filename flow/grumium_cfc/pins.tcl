@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# pins.tcl
+# Top pin sides and layers
+# ----------------------------------------------------------------------------
+
+set pin_layer_h {M4 M6}
+set pin_layer_v {M5 M7}
+set pin_options {}
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set middle [expr {[$die dy] / 2.0 / $dbu}]
+set right  [expr {[$die dx] / double($dbu)}]
+set up     [expr {[$die dy] / double($dbu)}]
+
+# x extent of an instance in um
+proc span {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+
+# West: host ports, port 0 beside the north bank row and port 1 beside the
+# south one
+set_io_pin_constraint -region left:$middle-$up -pin_names [port_names host0_*]
+set_io_pin_constraint -region left:0-$middle   -pin_names [port_names host1_*]
+
+# East: board read channel north, write channel south
+set_io_pin_constraint -region right:$middle-$up -pin_names [port_names dram_rd_*]
+set_io_pin_constraint -region right:0-$middle   -pin_names [port_names dram_wr_*]
+
+# South: the core clock, the raw core reset and scan at the foot of the
+# channel between the bank columns, where the clock trunk runs up to the
+# root at the centre channel
+set centre_west [lindex [span u_bank2] 1]
+set centre_east [lindex [span u_bank3] 0]
+set_io_pin_constraint -region bottom:$centre_west-$centre_east \
+  -pin_names [port_names {core_clk core_rst_n scan_*}]
+
+# South: APB under the east region, where cfc_apb stands
+set east_start [expr {[lindex [span u_codec] 1] + 2.0}]
+set_io_pin_constraint -region bottom:$east_start-$right \
+  -pin_names [port_names apb_*]
