@@ -46,7 +46,7 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 	$(MAKE) ci-early
 
-ci-function: bench
+ci-function: bench mutants
 
 ci-layout: bank-place bank-check check-floorplan-fails codec-synth top-synth
 
