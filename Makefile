@@ -46,7 +46,9 @@ ci:
 	$(MAKE) -j 2 ci-function ci-layout
 	$(MAKE) ci-early
 
-ci-function: bench mutants
+ci-function:
+	$(MAKE) bench
+	$(MAKE) mutants
 
 ci-layout: bank-place bank-check check-floorplan-fails codec-synth top-synth
 
