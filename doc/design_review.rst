@@ -12,9 +12,8 @@ Grumium-CFC Design Review
 
 The plan was reviewed before design work by working concrete cases through
 it. Each finding is listed with its failing case, its severity, the fix and
-the test or run that covers it. Runs named test=NAME belong to the top
-testbench, and the two Murphi models are the message model and the bank
-pipeline model.
+the run that covers it. Runs named test=NAME belong to the top testbench, and
+the two Murphi models are the message model and the bank pipeline model.
 
 ===  ==================================================  ========  ============================================  ==============================
 ID   Failing case                                        Severity  Fix or reason for none                        Covered by
@@ -23,12 +22,12 @@ R1   A class-6 frame with words 0 to 7 nonzero needs     serious   Class 6 only 
      beats 0 to 2 for its first half, and with map                 words 0 to 7, else class 7. Each half reads   0xFF00, 0x03FC, 0x7F80
      0xFF00 the second half waits on a popcount.                   a beat pair fixed by class.
 R2   Full writes to ways 0 and 1 of one tag row back to  serious   Every tag row write takes the newest row      bank pipeline model,
-     back. The second reuses the older lookup and                  with pending updates merged, and so does a    test=order
+     back. The second reuses the older lookup and                  with pending updates merged, and so does a    test=order, test=findings
      clears way 0's dirty bit.                                     reused lookup.
-R3   Tag SRAMs power up random and give a false hit or   serious   A 32-row tag walk after core reset, with the  gate-level runs from random
-     a dirty victim that was never written.                        host ports closed until it ends.              states, test=core_reset
+R3   Tag SRAMs power up random and give a false hit or   serious   A 32-row tag walk after core reset, with the  test=core_reset, gate-level
+     a dirty victim that was never written.                        host ports closed until it ends.              runs, bank pipeline model
 R4   A write hit to a dirty victim one cycle behind its  serious   Requests younger than a miss are cancelled    bank pipeline model,
-     miss is lost after the refill, and a read hit                 and replayed in order after the fill.         test=order
+     miss is lost after the refill, and a read hit                 and replayed in order after the fill.         test=order, test=findings
      behind the miss answers first.
 R5   With every unit gated, an APB read or a dirty       serious   Root gates open for reset, wake or busy.      test=wake, test=core_reset
      victim is never sampled, and a gate closed at                 Senders wake a cycle ahead, and
@@ -36,16 +35,16 @@ R5   With every unit gated, an APB read or a dirty       serious   Root gates op
 R6   A core reset during an APB read loses the           serious   Transfers in flight or started in core reset  test=core_reset,
      acknowledge, and board reads from before the reset            end with PSLVERR. The controller resets with  test=apb_reset
      return beats taken as new.                                    core_rst_n.
-R7   The stream-pointer budget of 836 ps holds no        serious   Two paths, the add and decode into a          placed timing of both paths at
-     clock-to-q or setup and shares its cycle with the             replicated pointer, and the pointer through   SS at 869.6 ps
+R7   The stream-pointer budget of 836 ps holds no        serious   Two paths, the add and decode into a          sign-off timing of cfc_codec
+     clock-to-q or setup and shares its cycle with the             replicated pointer, and the pointer through   at 869.6 ps
      shifter.                                                      the shifter.
-R8   The tag SRAM to data SRAM path leaves 465 ps at     serious   The way is registered after the compare, and  placed timing of the tag path
-     1.15 GHz with 40 ps of skew.                                  both SRAMs share one leaf level.              at SS at 869.6 ps
+R8   The tag SRAM to data SRAM path leaves 465 ps at     serious   The way is registered after the compare, and  sign-off timing of cfc_bank at
+     1.15 GHz with 40 ps of skew.                                  both SRAMs share one leaf level.              869.6 ps
 R9   LANES = 6 gives 16/6 fill cycles, which is not      minor     LANES is 8 or 4. At 4 the lanes select        test=classes at the LANES read
      whole.                                                        deltas by byte offset.                        from ID
-R10  The 18-bit slot caps the store at 32 MB, and an     minor     A stated limit. SLOT_LIMIT resets to          test=slots
-     exhausted allocator stops writebacks.                         2^18 - 1 and STATUS reports the wait.
-R11  A path between two partitions with no top register  minor     Every bundle passes a top channel register,   flat timing
+R10  The 18-bit slot caps the store at 32 MB, and an     minor     A stated limit. SLOT_LIMIT resets to 0x3FFFF  test=slots
+     exhausted allocator stops writebacks.                         and STATUS reports the wait.
+R11  A path between two partitions with no top register  minor     Every bundle passes a top channel register,   sign-off timing of grumium_cfc
      gets 40% of the period on each side.                          so each partition pin leaves 70% outside.
 R12  The codec outline gave 49% utilization on the       minor     Codec about 73 x 225 um. Both outlines are    floorplan check in CI
      bank's cell-area basis.                                       recomputed from the first synthesis.
@@ -63,8 +62,8 @@ ID   Failing case                                        Severity  Fix or reason
 S1   A core reset restarts NEXT_SLOT at 1 while board    serious   A core reset discards the frame store. Host   test=core_reset
      DRAM keeps the old index table, so a new frame                ports open only with CTRL.ENABLE, after
      takes a slot that an old entry names.                         CTRL.CLEAR has cleared the table.
-S2   Accepted was read both as leaving for the channel   serious   Accepted means the handshake at the top       message model, test=random,
-     register and as the port handshake, so a refetch              port, and a dependent read is issued a cycle  test=findings
+S2   Accepted was read both as leaving for the channel   serious   Accepted means the handshake at the top       message model, test=random
+     register and as the port handshake, so a refetch              port, and a dependent read is issued a cycle  (both seeds), test=findings
      could overtake its own writeback.                             later.
 S3   Slots are never freed, so after 2^18 - 1 distinct   serious   Open. The capacity stands as a stated limit   test=slots (the wait only)
      nonzero frames every writeback that needs a slot              that SLOT_WAIT reports. No free list is
@@ -72,29 +71,37 @@ S3   Slots are never freed, so after 2^18 - 1 distinct   serious   Open. The cap
 S4   With no minimum reset length, a short core reset    serious   Minimum lengths of 8 and 4 apb_clk periods,   test=core_reset,
      is missed by the APB side and corrupts a transfer             and a bridge that idles until both sides are  test=apb_reset
      in flight.                                                    clear.
-S5   The stream-pointer budget of 690 ps left out 40 ps  serious   At most 650 ps for each of the two paths at   placed timing of the
-     of skew.                                                      869.6 ps, before netlist freeze.              stream-pointer paths
+S5   The stream-pointer budget of 690 ps left out 40 ps  serious   At most 650 ps for each of the two paths at   sign-off timing of cfc_codec
+     of skew.                                                      869.6 ps, before netlist freeze.              at 869.6 ps
 ===  ==================================================  ========  ============================================  ==============================
 
-3 Changes to the plan
-=====================
+The timing rows of both reviews are covered by sign-off timing, which has not
+yet run on the routed levels or at 869.6 ps.
 
-The design departs from the plan in the four places below, each for the case
-given.
+3 Changes during design
+=======================
+
+The design departs from the plan in C1 to C4, each for the case given. C5 is
+a fault of the RTL that was found and fixed during design.
 
 ===  ==================================================  ========  ============================================  ==============================
 ID   Failing case                                        Severity  Fix or reason for none                        Covered by
 ===  ==================================================  ========  ============================================  ==============================
-C1   The host holds rsp_ready low while four banks       serious   8 response slots per port, taken at           test=random
+C1   The host holds rsp_ready low while four banks       serious   8 response slots per port, taken at           test=random (both seeds)
      answer in one cycle, and a merge with one skid                admission. Responses leave in request order.
      register cannot hold them.
 C2   The plan fed the tag SRAM address across the bank   minor     The bank registers its inputs before the tag  test=workload
-     pin from the top channel register, against the                read. Hit latency 8 of 10.                    (hit_latency_cycles)
-     registered-input rule.
-C3   With a register each way between crossbar and       serious   8 credits per bank in the crossbar, one       test=random
+     pin from the top channel register, against the                read. The response slots are the only top     (hit_latency_cycles)
+     registered-input rule.                                        register on the return path, so the hit
+                                                                   latency is 7 of 10.
+C3   With a register each way between crossbar and       serious   8 credits per bank in the crossbar, one       test=random (both seeds)
      bank, a bank's ready arrives two cycles late and              returned per freed queue entry.
      requests enter a full queue.
-C4   S1 and S4 need a start-up sequence and defined      serious   CTRL.ENABLE, CTRL.CLEAR, CLEAR_BEATS,         test=core_reset
-     reset lengths.                                                NEXT_SLOT restart at 1, minimum reset
+C4   S1 and S4 need a start-up sequence and defined      serious   CTRL.ENABLE, CTRL.CLEAR, CLEAR_BEATS,         test=core_reset,
+     reset lengths.                                                NEXT_SLOT restart at 1, minimum reset         test=apb_reset
                                                                    lengths.
+C5   The held-row tag write, a variable part-select      serious   Whole-entry selects. Found by the mutants     mutants check of sign-off
+     into an array element, was read by synthesis as               check, which first runs every bench run on
+     clearing the other way of the row, so the netlist             the RTL as synthesis reads it.
+     lost dirty bits while RTL simulation passed.
 ===  ==================================================  ========  ============================================  ==============================

@@ -66,6 +66,15 @@ scan\_              south   4 ns               shift mode, 10 ns
 
 core_clk, apb_clk, core_rst_n and apb_rst_n are on the south edge.
 
+Three host paths pass logic at the cache's pins. hostN_rsp_ready
+reaches hostN_req_ready within the cycle, so that a slot freed by a response
+is taken again at the same edge. The host budgets give both pins 40% of the
+period outside, so this path has 20% inside the cache. The response outputs
+(rsp_valid, rsp_write, rsp_rdata and rsp_id) come from the head response slot
+through an 8:1 select. The raw core_rst_n also reaches req_ready, which closes
+the ports at once and can fall between clock edges. A request taken at that
+edge is dropped with the others by the reset.
+
 4 Scan
 ======
 
@@ -92,6 +101,8 @@ sequence below is run after every core reset and before any host traffic.
 4. Write CTRL with CLEAR = 1 and ENABLE = 0 (0x2).
 5. Wait until STATUS.CLEAR_BUSY is 0. The clear writes at most one beat a
    cycle, so the whole table takes at least 2^25 cycles (30.5 ms at 1.10 GHz).
+   It also walks the index cache again (2048 cycles), and CLEAR_BUSY covers
+   both.
 6. Write SLOT_LIMIT if the frame store is smaller than its reset value allows.
 7. Write CTRL with ENABLE = 1 (0x1). STATUS.READY then reads 1 and the host
    ports open.
@@ -108,7 +119,8 @@ most 2^18 - 1 distinct frames that were written back nonzero since the last
 core reset, which is 32 MB per channel.
 
 When NEXT_SLOT passes SLOT_LIMIT, STATUS.SLOT_WAIT reads 1 and the writeback
-waits. Hits go on, and misses wait once they need a writeback buffer. Software
+waits. Once slot 0x3FFFF has been taken, NEXT_SLOT reads 0 and every writeback
+that needs a slot waits in the same way. Hits go on, and misses wait once they need a writeback buffer. Software
 must poll STATUS for SLOT_WAIT and then do one of the following:
 
 - If SLOT_LIMIT is below 2^18 - 1 and more board memory can be given to the

@@ -75,7 +75,7 @@ Port          Dir  Width  Description
 apb_psel      in   1      select
 apb_penable   in   1      access phase
 apb_pwrite    in   1      1 for a write
-apb_paddr     in   12     byte address of a 32-bit register
+apb_paddr     in   12     byte address of a 32-bit register, [1:0] ignored
 apb_pwdata    in   32     write data
 apb_prdata    out  32     read data, 0 on an error
 apb_pready    out  1      transfer ends
@@ -108,13 +108,17 @@ whose index entry has class 0 returns zeros.
 Each request gets exactly one response, and the responses of a port leave in
 that port's request order. rsp_valid stays high, with the response unchanged,
 until rsp_ready is high at a rising edge. Each port has 8 response slots. A
-slot is taken with the request and freed when its response is taken.
+slot is taken with the request and freed when its response is taken. A slot
+freed by a response taken at an edge can take a new request at the same edge,
+because rsp_ready reaches req_ready within the cycle.
 
 req_ready is low in each of these cases:
 
-- the core domain is in reset, or the tag walks or the index walk after reset
-  have not ended (STATUS.INIT_BUSY)
-- CTRL.ENABLE is 0, or an index-table clear runs (STATUS.CLEAR_BUSY)
+- core_rst_n is low, which closes the ports at once without a clock edge
+- the core domain has not left reset, or the tag walks or the index walk after
+  reset have not ended (STATUS.INIT_BUSY)
+- CTRL.ENABLE is 0, or an index-table clear with its index-cache walk runs
+  (STATUS.CLEAR_BUSY)
 - all 8 response slots of the port are in use
 
 3 Board DRAM channel
@@ -151,13 +155,12 @@ Specification, section 3.
 4 Registers
 ===========
 
-The registers are 32 bits wide at word-aligned byte offsets. Each transfer ends
-when apb_pready is high. apb_pready can stay low for several apb_clk cycles
-while the request crosses to the core side and back. The slave starts a
-transfer in its access phase (apb_psel and apb_penable high), so a transfer
-whose setup phase falls while the APB side is leaving reset is still served. An
-unmapped offset ends with apb_pslverr and reads 0. A write to a read-only
-register is ignored without an error. Unused bits read 0.
+The registers are 32 bits wide at word-aligned byte offsets, and the decode
+ignores apb_paddr[1:0]. Each transfer ends when apb_pready is high. apb_pready
+can stay low for several apb_clk cycles while the request crosses to the core
+side and back. The slave starts a transfer in its access phase (apb_psel and
+apb_penable high). An unmapped offset ends with apb_pslverr and reads 0. A
+write to a read-only register is ignored without an error. Unused bits read 0.
 
 ============  ============  ======  ===========  ====================================
 Offset        Name          Access  Reset        Fields
@@ -179,19 +182,23 @@ The fields behave as follows.
 Field           Behaviour
 ==============  ==============================================================
 ENABLE          opens the host ports once the walks have ended
-CLEAR           a 1 written while ENABLE is 0 and no clear runs starts the
-                clear of CLEAR_BEATS zero beats from INDEX_BASE (reads 0)
+CLEAR           a 1 written while ENABLE reads 0 and no clear runs starts the
+                clear of CLEAR_BEATS zero beats from INDEX_BASE and a new
+                walk of the index cache, and reads 0
 READY           the host ports are open (walks ended, ENABLE 1, no clear)
 INIT_BUSY       the tag walks or the index walk after core reset run
-CLEAR_BUSY      the index-table clear runs
-SLOT_WAIT       a writeback waits because NEXT_SLOT exceeds SLOT_LIMIT
+CLEAR_BUSY      the index-table clear or its index-cache walk runs
+SLOT_WAIT       a writeback waits for a slot above SLOT_LIMIT
+NEXT_SLOT       reads 0 once slot 0x3FFFF has been taken, and every later
+                writeback that needs a slot waits with SLOT_WAIT set
 ==============  ==============================================================
 
+CLEAR is taken when ENABLE reads 0 before the write, so a write of 0x3 starts
+the clear and sets ENABLE, and the host ports open when CLEAR_BUSY falls.
 STATUS reads 0x2 during the walks after core reset and 0x0 after them. The
 bases are changed only with ENABLE at 0 and no traffic. The register file is
-in the core domain. A transfer in flight when the core domain enters reset, or
-started while it is in reset, ends with apb_pslverr and apb_prdata 0 and has no
-effect.
+in the core domain, and a core reset ends APB transfers as given in section
+6.1.
 
 5 Requests that meet
 ====================
@@ -224,6 +231,9 @@ free, but a serial order exists that every response agrees with.
    * - A hit behind a miss, same bank
      - The bank blocks. The missed request and every younger one are
        replayed in order after the fill.
+   * - Misses in two or more banks
+     - cfc_miss serves one miss at a time, so the later miss waits. Hits go
+       on in every bank, and up to two writebacks overlap with the misses.
    * - A request to the frame being filled
      - It is replayed after the fill and hits.
    * - A miss to a frame whose writeback is not yet accepted
@@ -275,20 +285,28 @@ while that logic is in reset. The outcome of each reset alone is given below.
        reset get no response. The frame store is discarded and NEXT_SLOT
        restarts at 1, so software clears the index table with CTRL.CLEAR
        before ENABLE. req_ready and rsp_valid are low, the cache issues no
-       board request, and dram_rd_data_ready is low. An APB transfer in
-       flight or started in this time ends with apb_pslverr. The APB domain
-       runs on.
+       board request, and dram_rd_data_ready is low. req_ready falls with
+       core_rst_n, without a clock edge. The APB domain runs on.
    * - apb_rst_n
      - The APB side of the bridge resets, with apb_pready and apb_pslverr
        low, and takes no transfer. A transfer in flight is abandoned. The
        core side drops it, but a write that the core side has already done
-       stays done. The registers, the cache and host traffic run on.
+       stays done. After the reset the first transfer waits with apb_pready
+       low until both sides of the bridge are up. The registers, the cache
+       and host traffic run on.
 
-When both resets are asserted each has its own outcome. The APB side learns
-that the core reset has ended through a two-stage synchronizer, about 4
-apb_clk cycles after core_rst_n rises. A transfer whose access phase begins
-within 5 apb_clk cycles after core_rst_n rises may therefore end with
-apb_pslverr or complete, and later transfers complete normally.
+When both resets are asserted each has its own outcome. An APB transfer
+ends as follows around a core reset:
+
+- A core reset that falls about 4 or more apb_clk cycles before a transfer
+  would end makes it end with apb_pslverr and apb_prdata 0. A later one may
+  let it complete normally, because the core side has already done the
+  access.
+- The APB side sees core_rst_n through a two-stage synchronizer, 2 to 3
+  apb_clk edges after each change. A transfer started during the core reset
+  ends with apb_pslverr as soon as the APB side sees the reset.
+- After the reset ends, the first transfer waits with apb_pready low until
+  the core side is up again, and then completes normally.
 
 After core reset every bank writes zero to its 32 tag rows (32 cycles) and the
 index cache writes its 2048 rows invalid (2048 cycles). The host ports stay
@@ -334,25 +352,40 @@ ports stay closed until they end.
 7 Latencies
 ===========
 
-The intervals below are counted in core_clk cycles without contention. They
-are planned values and are replaced by the measured ones, with the run that
-measured them.
+The intervals below hold at LANES = 8 without contention. Each is counted in
+core_clk edges, from the edge at which the first signal is sampled high to the
+first edge at which its receiver samples the second signal high, or at which
+the named write is done.
 
-=================================================================  =======
-Interval                                                           Planned
-=================================================================  =======
-request edge to rsp_valid, read or full write hit                  8
-request edge to rsp_valid, partial write hit                       9
-dram_rd_data_last taken to frame staged in the codec               3
-frame staged to first bank data write (fill latency)               8
-first bank data write to rsp_valid of the replayed request         9
-fill cycles per frame (16/LANES)                                   2
-=================================================================  =======
+===============================================================  =====
+Interval                                                         Edges
+===============================================================  =====
+host request edge to breq_valid at the bank pin                  2
+breq_valid to brsp_valid at the bank pins, read hit              5
+brsp_valid at the bank pin to hostN_rsp_valid                    1
+dram_rd_data_last taken to stage_valid at the codec pin          1
+stage_valid to the beat written in fill staging                  1
+last stage_valid to dec_valid at the codec pins                  3
+dec_valid to fill_wake at the codec pins                         4
+dec_valid to the first fill_valid at the codec pins              5
+fill_valid at the codec pin to fill_valid at the bank pin        1
+first fill part at the bank pin to the first data SRAM write     1
+last fill part at the bank pin to brsp_valid of the replay       5
+===============================================================  =====
 
-The testbench measures a miss at the top ports, from the edge that takes the
-last read beat to rsp_valid of the missed request, and subtracts the third and
-fifth rows to give the fill latency. The fill cycles per frame follow from
-LANES in the ID register.
+The beat is written into fill staging 2 to 3 edges after stage_valid when a
+staging read holds the SRAM.
+
+The testbench counts the hit latency from the request edge to the first edge
+at which it samples rsp_valid high, less one, which is 2 + 5 + 1 - 1 = 7
+cycles. The fill latency is counted from the staging write of the last beat
+(the staged frame) to the first bank data write, 2 + 5 + 1 + 1 = 9 cycles. The
+testbench measures a miss at the top ports, from the edge that takes the last
+read beat to the edge before the one at which it samples rsp_valid of the
+missed read high, which is 16 at LANES = 8. It subtracts the 2 edges from the
+taken beat to the staged frame, the 4 edges from the last fill write to the
+response and FILL_PARTS - 1 for the other fill parts. The fill cycles per
+frame are FILL_PARTS = 16/LANES, with LANES read from the ID register.
 
 8 Partition ports
 =================
@@ -440,3 +473,22 @@ wb_rd_data         out  256        E     packed beat
 The next dec_valid may follow dec_done. The four 64x256 SRAMs hold the two fill
 buffers and the two writeback buffers, and a beat pair of a fill buffer reads
 in one cycle.
+
+8.3 Partition intervals
+-----------------------
+
+The intervals below complete those of section 7 for the hardened partitions,
+counted in the same way.
+
+=================================================================  =================
+Interval                                                           Edges
+=================================================================  =================
+core_rst_n rising to bank_ready, synchronizer and 32-row walk      35
+breq_valid to miss_valid at the bank pins, lone request            4
+vict_go to the first of 4 consecutive vict_valid at the bank pins  4
+fourth vict_valid to comp_valid at the codec pins                  5 to 30
+wb_rd_valid to wb_rd_data_valid at the codec pins                  3
+=================================================================  =================
+
+The compressor takes 5 cycles for a victim of class 0 or 7, which needs no
+packing, and up to 30 for the others, which it packs one item at a time.

@@ -38,8 +38,8 @@ Level    Unit                      Function
 =======  ========================  ======================================================================
 top      cfc_port (x2)             port registers, 8 response slots, responses in request order
 top      cfc_xbar                  routes by A[8:7], round-robin per bank, 8 credits per bank, bank wakes
-top      cfc_miss                  one miss per bank, index lookup, board reads, writeback ordering
-top      cfc_index                 2048x39 index cache and its walk after reset
+top      cfc_miss                  one miss at a time, index lookup, board reads, two writebacks
+top      cfc_index                 2048x39 index cache and its walks after reset and clear
 top      cfc_dram                  board read and write channels, index-table clear
 top      cfc_apb                   APB3 slave in apb_clk, toggle bridge, register file in core_clk
 bank     cfc_bank_*                queue, tag lookup, PLRU, data access, victim readout, fill, replay
@@ -70,8 +70,8 @@ Uncertainty                setup 3% of the period (27.3 ps, 26.1 ps), hold 8 ps
 Modes                      func, and shift with scan_en = 1 and both clocks at 100 MHz
 Port budgets outside       host 40% of the period, board DRAM 50%, APB 4 ns, scan 40% of 10 ns
 Hit throughput             one read or full write hit per port per cycle, to distinct banks
-Hit latency                at most 10 core cycles without contention (planned 8)
-Fill latency               at most 11 cycles from staged frame to first bank write (planned 8)
+Hit latency                at most 10 core cycles without contention
+Fill latency               at most 11 cycles from staged frame to first bank write
 Fill time                  16/LANES cycles per frame (2 at LANES = 8)
 Skew                       at most 100 ps across the hierarchy
 Vt mix                     SLVT at most 25% of cells at each level, LVT unrestricted
@@ -169,15 +169,11 @@ NEXT_SLOT exceeds SLOT_LIMIT the writeback waits with STATUS.SLOT_WAIT set until
 software raises SLOT_LIMIT. Slots are never freed. Every writeback writes its
 index entry to the index cache and, as one beat with four byte strobes, to the
 table. A lookup that finds class 0 or slot 0 fills zeros without a board read.
-Three ordering rules keep a frame consistent:
-
-- A miss whose frame has a writeback not yet accepted by the board channel
-  waits until the last frame beat and the index beat are both accepted. Its
-  first read is issued in a later cycle.
-- The index cache holds the new entry of a writeback before any later lookup
-  of that frame.
-- The board DRAM controller completes a read after every write it accepted
-  earlier (Grumium-CFC Integration Notes, section 2).
+A miss waits until any writeback of its frame is accepted and then reads a
+cycle later, and the index cache holds a writeback's new entry before any
+later lookup of that frame (section 9.4, M4 to M7). The board DRAM controller
+completes a read after every write it accepted earlier (Grumium-CFC
+Integration Notes, section 2).
 
 4 Pipelines and latencies
 =========================
@@ -190,46 +186,36 @@ Edge  Loaded                         Logic ahead of it
 ====  =============================  ===========================================
 0     port input register            host request taken
 1     bank request channel register  route by A[8:7], round-robin, credit
-2     bank input register            none
-3     tag SRAM read                  row address from the input register
-4     way register                   four tag compares, merged-row select
+2     bank request queue             none
+3     tag SRAM read                  row address from the queue head
+4     way register                   compare against the SRAM row and held row
 5     data SRAM read                 row {set, way, A[6]}
 6     bank output register (brsp)    word select
-7     response channel register      none
-8     port output register           response slot, rsp_valid high
+7     response slot of the port      route by brsp_tag
 ====  =============================  ===========================================
 
-The planned hit latency is 8 cycles against the limit of 10. The way is
-registered after the compare because a netlist frozen at 1.10 GHz must reach
-1.15 GHz by sizing alone (section 8.3). A write hit to a clean frame writes its
-dirty bit into the single-port tag SRAM. The next request then reuses the
-merged lookup if it is to the same set, and otherwise waits one cycle. A
-partial write reads the word first and costs one more cycle. In the fill
-pipeline below, edge 0 writes the frame's last board beat into the fill staging
-SRAM.
+The response slots are the only top register on the return path, so rsp_valid
+rises after edge 7, and the hit latency is 7 cycles against the limit of 10
+(test=workload). In the same run each port took a read or full write hit in
+every cycle (100%). The way is registered after the compare because a netlist
+frozen at 1.10 GHz must reach 1.15 GHz by sizing alone (section 8.3). A write
+hit to a clean frame writes its dirty bit into the single-port tag SRAM. The
+next request then reuses the held row if it is to the same set, and otherwise
+waits one cycle. A partial write reads the word first and costs one more cycle.
 
-====  =====================================  ======================================
-Edge  Loaded                                 Logic ahead of it
-====  =====================================  ======================================
-0     last beat in staging, dec_valid in     none
-      the codec input register
-1     first beat pair read                   staging address by class
-2     window register, second pair read      none
-3     shifted window                         header decode, stream pointer, shifter
-4     lane results                           bitmap select or 64-bit add
-5     codec output register (fill_valid)     part select
-6     fill channel register                  none
-7     bank fill input register               none
-8     first data SRAM write                  none
-====  =====================================  ======================================
-
-The planned fill latency is 8 cycles against the limit of 11, and the second
-part follows one cycle later. The stream pointer is a decoded and replicated
-register, so its add and the shifter are separate paths. After the last part
-the bank writes the tag (valid, clean) and replays the missed request and every
-younger one in order. The planned values are replaced by the measured counts
-and their run. The Grumium-CFC Interface, section 7, gives the intervals from
-which the testbench derives these figures.
+A fill passes cfc_dram, cfc_miss, the codec and the bank, with the pin-to-pin
+counts given in the Grumium-CFC Interface, section 7. Counted from the edge
+that takes the last board beat, the beat is written into fill staging at edge 2
+and dec_valid reaches the codec at edge 4. The codec reads the beat pairs fixed
+by the class, aligns the window in 8-byte steps and computes the lanes, and at
+LANES = 8 the bank writes the first part at edge 11 and the second at edge 12.
+The fill latency, from the staging write of the last beat (the staged frame)
+to the first bank data write, is 9 cycles against the limit of 11, with 2 fill
+cycles per frame (test=workload). From the edge at which the codec takes
+dec_valid it is 7 cycles. The stream pointer is a decoded and replicated
+register, so its add and the shifter are separate paths. With the last part the
+bank writes the tag (valid, clean), and it then replays the missed request and
+every younger one in order.
 
 5 Floorplan
 ===========
@@ -439,27 +425,158 @@ test=apb_reset      APB reset alone in mid-traffic and in every APB cycle, and b
 test=findings       the counterexamples of the two protocol models
 ==================  ==================================================================================
 
-A run may add a seed or a stress level, as in test=random,stress=1. The
-workload run prints the figures hit_throughput_pct, hit_latency_cycles,
-fill_latency_cycles and fill_cycles_per_frame and the times of its workload and
-idle windows. Each reset run makes an access in the first cycle after the reset
-ends. Gate-level runs start from random states and from all ones.
+test=random runs twice, as test=random,seed=1 and test=random,seed=2,stress=1,
+the second with heavier backpressure. The workload run prints the figures
+hit_throughput_pct, hit_latency_cycles, fill_latency_cycles and
+fill_cycles_per_frame and the times of its workload and idle windows. Each
+reset run makes an access in the first cycle after the reset ends. Gate-level
+runs start from random states and from all ones.
 
 9.3 Protocol models
 -------------------
 
-The miss, writeback and index-update protocol is model-checked in Murphi before
-the bank and cfc_miss RTL (make model, outside CI). The message model holds one
-bank, cfc_miss with its index cache and slot allocator, the codec staging and a
-board channel that accepts writes late. It runs with two frames in one set and
-one index-cache row, one way, and a frame store small enough to run out of
-slots. The bank pipeline model follows the bank cycle by cycle, with one set,
-two ways in one tag row and a third frame that evicts. Both check that every
-request is answered once, that a read returns the last write, that writes to
-one address stay in order and that nothing deadlocks. Each counterexample
-becomes a testbench case.
+Two Murphi models check the protocols of the bank and of cfc_miss and
+cfc_dram, and each was run before the RTL that it covers was written. The
+message model follows the messages between one bank, cfc_miss with its index
+cache, slot allocator and writeback trackers, the codec and the board DRAM
+channel. Any message may wait any number of steps, so every latency of the RTL
+is included, and a message that the receiving state does not expect is an
+error. The bank pipeline model follows the bank cycle by cycle, with its tag
+rows, data words, queue, pipeline registers and only the stalls and bypasses
+that the RTL has. Its codec answers after any delay from an abstract memory.
+Each model has the smallest size at which requests collide, as listed below.
 
-9.4 Own checks
+===================  ===========================================  ================================
+Item                 Message model                                Bank pipeline model
+===================  ===========================================  ================================
+Frames               2, in one set and one index-cache row        3 in one set, 1 in a second set
+Ways                 1, so the two frames evict each other        2 in one tag row
+Data                 0 to 2, 0 all-zero, value v in v beats       0 and 1
+Requests in flight   1                                            3 (queue of 3)
+Buffers              2 writeback, 1 fill                          2 fill parts, 4 victim beats
+Frame store          2 slots, SLOT_LIMIT raised while one waits   not modelled
+Board channel        write queue of 1, read queue of 2            not modelled
+===================  ===========================================  ================================
+
+The frame of the second set is only read, and its data are not tracked. Its
+lookups move the held row away from the first set, so a later lookup there
+reads the tag SRAM afresh behind a pending dirty update. Without it the stale
+tag read cannot be reached.
+
+The message model checks that every read and fill returns the last write to
+its frame, that a frame has at most one valid copy on chip and is whole on the
+board whenever it is not dirty on chip, that the index cache agrees with the
+table except between an index beat's offer and its acceptance, that no slot is
+shared, that no state lacks an enabled rule, and that the idle state can be
+reached from every state. The pipeline model checks read data and response
+order, one access to each SRAM a cycle, one way per frame after the walk,
+credits against the queue, and that every write is held when the bank is
+quiet. For progress it checks that from every full queue the head retires
+within 24 cycles when no request arrives, because rumur's liveness check of
+this model did not end in ten minutes.
+
+make model runs both outside CI. It compiles each model with rumur into a C
+verifier (cc -O2 -mcx16), runs it on 2 threads and requires no error. Every
+rule that a model showed to be needed is a switch in the model, and the
+target then builds one variant per switch with that switch cleared, each of
+which must fail. The results are given below.
+
+=====================  =========  ===========  ======  ==========================
+Model                  States     Rules fired  Time    Variants, each failing
+=====================  =========  ===========  ======  ==========================
+message model          2,706,029  7,847,816    109 s   8 (about 3.5 min in all)
+bank pipeline model    1,417,579  6,419,220    70 s    7 (about 5 min in all)
+=====================  =========  ===========  ======  ==========================
+
+The pipeline model has taken up to 159 s when its second thread found no
+work. The message model leaves out the other three banks, so the sharing of
+trackers and fill buffers between banks (M3, M4, M13) is not checked. It also
+leaves out replacement among several ways, partial writes, classes above 2,
+half reads, the second fill buffer, write reordering inside the controller,
+reset, the index-table clear and the APB side. The pipeline model leaves out
+the second tag SRAM (one PLRU bit per set), words within a frame, byte enables
+other than all or none, five of the eight queue entries and the circular
+queue pointers, the other 30 sets, the top, cfc_miss, the codec, clock gating,
+and every reset except the tag walk from random tag contents. test=findings
+holds the counterexamples of both models as directed cases.
+
+9.4 Message model rules
+-----------------------
+
+cfc_miss and cfc_dram follow the rules below. A rule with a variant fails the
+model when its switch is cleared. The others are built into the model without
+a switch, and the choice in M9 not to refill the index cache is not forced.
+
+===  ======================================================================================  =================
+ID   Rule                                                                                    Variant
+===  ======================================================================================  =================
+M1   A bank's miss record closes when dec_valid is sent, because the bank may send its next  MISS_FREE_AT_DEC
+     miss_valid, which has no ready, once the fill has replayed. dec_done frees only the
+     fill buffer.
+M2   dec_valid of a bank, also for a zero fill, waits until that bank's victim has passed    VICTIM_FIRST
+     the top register.
+M3   vict_go is sent only with a free writeback tracker and codec buffer. The tracker is     none
+     reserved at vict_go with the victim's frame and stays busy until its index beat is
+     accepted.
+M4   A miss starts its index lookup only when no busy tracker holds its frame, compared as   WAIT_WRITEBACK
+     {bank, tag, set}.
+M5   The index beat of a writeback follows its frame beats on the one write port, and the    WAIT_ACCEPT
+     writeback is accepted at the handshake of that beat. A miss is never released while
+     the beat is only offered.
+M6   The tracker's busy flag is cleared by a register at the acceptance edge, so the         READ_AFTER_ACCEPT
+     waiting miss issues its table read a cycle later.
+M7   A writeback writes its entry into the index cache no later than the cycle its index     CACHE_AT_OFFER
+     beat is queued. A busy cache port holds the index beat back.
+M8   Every index-cache read, the lookup of a victim's old slot included, compares F[27:11]   CACHE_TAG_CHECK
+     and reads the table beat on a mismatch.
+M9   The writeback looks up the victim's old slot, which the bank does not carry. A table    none
+     read for it does not refill the index cache.
+M10  Class 0 keeps the old slot, possibly 0, and writes {0, old slot} without frame beats.   KEEP_SLOT
+M11  Any other class with old slot 0 takes NEXT_SLOT while NEXT_SLOT <= SLOT_LIMIT, and      none
+     otherwise waits with its buffer and sets SLOT_WAIT. The compare is made every cycle,
+     and two trackers never take one slot.
+M12  A lookup that misses the index cache reads the table and may refill the row over the    none
+     entry of a writeback not yet accepted, which M4 and M6 make safe.
+M13  A fill buffer is reserved when its frame read is issued and freed at dec_done, and the  none
+     next dec_valid waits for dec_done.
+===  ======================================================================================  =================
+
+The model's controller completes its writes in order, and the design needs no
+more of the board controller than a read after every write accepted before it.
+
+9.5 Bank pipeline rules
+-----------------------
+
+The bank follows the rules below, each a switch of the pipeline model, with
+the failure that its variant shows.
+
+================  ======================================================================  ======================
+Variant           Rule                                                                    Failure when cleared
+================  ======================================================================  ======================
+WALK_TAGS         All 32 tag rows are written zero after core reset, before bank_ready.   one frame in two ways
+REUSE_SAME_SET    A lookup to the set of the previous lookup takes the held row, because  a dirty write lost
+                  a fresh read there comes before the previous dirty update is written.
+MERGE_DIRTY       The held row takes a dirty update at the edge of its tag SRAM write,    a dirty write lost
+                  and every tag row write is built from the held row.
+DIRTY_PORT_STALL  Tag writes have priority on the tag SRAM port. A lookup that needs a    tag port used twice
+                  read waits one cycle, and a reused one goes on.
+CANCEL_YOUNGER    A miss in the way register cancels the lookup behind it, and nothing    younger request first
+                  issues in the miss cycle.
+REWIND_ON_MISS    A hit retires in the way register, so a miss is at the queue head and   requests lost or
+                  the replay rewinds the read pointer there.                              reordered
+PARTIAL_BUBBLE    A partial write blocks issue for one cycle and retires after its merge  order and data SRAM
+                  write.                                                                  port conflicts
+================  ======================================================================  ======================
+
+A fresh tag read replaces the held row only when its lookup is not cancelled.
+At a miss the held set becomes the missed set and the fill tag write updates
+the held row, so the replay reuses it in the cycle of that write. The victim
+is chosen in the way-register cycle from the held row (an invalid way first,
+then PLRU), so miss_wb is exact, and PLRU follows hits and fills in request
+order. The invalidate at the miss is not needed while the bank blocks, since a
+variant without it passes, but it is kept as planned at one cycle a miss.
+
+9.6 Own checks
 --------------
 
 Sign-off covers function, equivalence, crossings, timing, layout and IR drop

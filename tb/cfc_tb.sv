@@ -38,11 +38,12 @@ module cfc_tb;
   localparam real APB_PERIOD_NS     = 10.0;
   localparam int  INDEX_WALK_CYCLES = 2048;
 
-  // Fill chain counts (Latencies section), used to turn the pin-level fill
-  // interval into the fill figures. Both are placeholders until the
-  // specification states the exact counts.
+  // Fill chain counts (Interface, section 7), used to turn the pin-level fill
+  // interval into the fill figures: the last board beat is written into
+  // staging 2 edges after it is taken, and the replayed response follows the
+  // last fill write by 4 edges as this bench counts, besides FILL_PARTS - 1.
   localparam int FILL_STAGE_CYCLES = 2;
-  localparam int FILL_TAIL_CYCLES  = 6;
+  localparam int FILL_TAIL_CYCLES  = 4;
 
   // Bench layout
   localparam int CLEAR_BEATS_USED = 512;
@@ -799,14 +800,15 @@ module cfc_tb;
       end
     endtask
 
-    // Pool of frames over some sets of every bank, each set overfull
+    // Pool of frames over some sets of every bank, each set overfull. Tags
+    // from 16 share index-cache rows with tags 0 to 3.
     static task automatic make_pool(int first_set, int sets, int tags, int preload_percent);
       logic [27:0] frame_number;
       pool.delete();
       for (int bank = 0; bank < 4; bank++) begin
         for (int set = first_set; set < first_set + sets; set++) begin
           for (int tag = 0; tag < tags; tag++) begin
-            frame_number = frame_at(tag, set, bank);
+            frame_number = frame_at((tag < 4) ? tag : 12 + tag, set, bank);
             pool.push_back(frame_number);
             if ($urandom_range(0, 99) < preload_percent) begin
               preload(frame_number, make_frame($urandom_range(0, 7)));

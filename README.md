@@ -25,7 +25,7 @@ measured, with the run that made it. Runs are listed in `runs/runs.rst`.
 | Core clock, base | 1.10 GHz (0.909 ns) at SS | see placed timing below | place-1 |
 | Hit throughput per port | 100% | 100% | bench test=workload |
 | Hit latency | 10 cycles | 7 cycles | bench test=workload |
-| Fill latency, staged frame to first bank write | 11 cycles | 7 cycles | bench test=workload |
+| Fill latency, staged frame to first bank write | 11 cycles | 9 cycles | bench test=workload |
 | Fill cycles per frame | 16/LANES = 2 | 2 | bench test=workload |
 
 ## Status
