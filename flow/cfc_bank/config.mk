@@ -48,8 +48,8 @@ export LEVEL_FLOORPLAN_TCL    = $(PROJECT_ROOT)/flow/cfc_bank/floorplan.tcl
 # The SRAM row fixes the width, the utilization fixes the height. Set both
 # here once the outline is frozen. The codec spans two bank rows and the
 # centre channel and stacks four 46.8 um SRAMs with 6 um gaps, so the bank
-# core is never lower than 97.2 um. That also leaves two M4 tracks a pin for
-# the 827 pins of the east edge.
+# core is never lower than 97.2 um, which is the height of the first
+# synthesis (51.3% at 52% asked).
 export CORE_WIDTH             =
 export CORE_HEIGHT            =
 export CORE_HEIGHT_MIN        = 97.2
