@@ -50,6 +50,7 @@ module cfc_tb;
   localparam int PRELOAD_SLOT     = 'h30000;
   localparam int PRELOAD_STRIDE   = 'h0111;
   localparam int FILLER_TAG       = 20;
+  localparam int FAR_TAG [2]      = '{'h0AAA0, 'h15550};
 
   // ==========================================================================
   // Clocks and resets
@@ -814,6 +815,14 @@ module cfc_tb;
               preload(frame_number, make_frame($urandom_range(0, 7)));
             end
           end
+
+          // Rows shared with frames far up the index table, whose entries
+          // lie outside the cleared part and are always preloaded
+          for (int tag = 0; tag < 2; tag++) begin
+            frame_number = frame_at(FAR_TAG[tag] | tag, set, bank);
+            pool.push_back(frame_number);
+            preload(frame_number, make_frame($urandom_range(0, 7)));
+          end
         end
       end
     endtask
@@ -1312,6 +1321,24 @@ module cfc_tb;
       end
       for (int i = 0; i < 8; i++) begin
         same_cycle_pair(frame_at(4, 15, i % 4), i % 4, kinds[1 + i % 3], kinds[(i + 1) % 7], 0);
+      end
+
+      // A refetch finds its entry in the index cache while no other frame
+      // has used the row
+      for (int bank = 0; bank < 4; bank++) begin
+        frame_number = frame_at(1 + bank % 3, 24, bank);
+        read(0, frame_number, 0);
+        drain("index cache fill");
+        push_out(bank, 24, 0);
+        drain("index cache eviction");
+        board.count_address = model::index_beat(frame_number);
+        board.address_reads = 0;
+        read(1, frame_number, 1);
+        drain("index cache reuse");
+        if (board.address_reads != 0) begin
+          fail($sformatf("refetch of frame %07h read the index table although its index-cache row was untouched",
+                         frame_number));
+        end
       end
 
       // R2 with back-to-back full writes to two ways of one tag row, then both evicted

@@ -45,6 +45,8 @@ module cfc_tb_dram (
   bit     hold_reads      = 0;
   bit     hold_writes     = 0;
   bit     hold_index      = 0;
+  logic [28:0] count_address = '1;
+  int     address_reads   = 0;
 
   longint cycle           = 0;
   int     reset_cycles    = 0;
@@ -125,6 +127,9 @@ module cfc_tb_dram (
     beats = int'(rd_req_len) + 1;
     model::board_read_check(rd_req_addr, beats);
     read_requests++;
+    if (rd_req_addr == count_address) begin
+      address_reads++;
+    end
     if (model::in_index(rd_req_addr)) begin
       index_reads++;
     end else begin
