@@ -35,7 +35,7 @@ bench check on commit 96db164, and the layout figures from run place-1
 | Utilization, bank / codec | 52% / 54% | 51.3% / 53.8% at the floorplan | place-1 |
 | Cells, bank / codec / top (planned) | 19,000 / 22,000 / 12,000 | 14,828 / 22,935 / 34,675 | place-1 synthesis |
 | SLVT share per level | 25% | 13.3% / 10.1% / 18.9% of synthesized cells | place-1 synthesis |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed, 9 survivors listed | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | passed, 8 survivors | sign-off mutants |
 | APB clock, modes, skew, idle power, IR drop, Vt mix after layout, ECO to 1.15 GHz | specification | not measured yet | none |
 
 ## Status
