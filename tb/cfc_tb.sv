@@ -1286,7 +1286,13 @@ module cfc_tb;
       logic [255:0] data;
       access_t     kinds [7];
       int          order_count;
+      int          reads_before;
 
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int tag = 1; tag <= 5; tag++) begin
+          preload(frame_at(tag, 25, bank), make_frame(7));
+        end
+      end
       setup();
 
       // Port 0 wins the first meeting at every bank after reset
@@ -1338,6 +1344,28 @@ module cfc_tb;
         if (board.address_reads != 0) begin
           fail($sformatf("refetch of frame %07h read the index table although its index-cache row was untouched",
                          frame_number));
+        end
+      end
+
+      // Four frames fill a fresh set in order and a fifth misses, so the
+      // first one is the victim under LRU and under a tree PLRU
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int tag = 1; tag <= 5; tag++) begin
+          read(0, frame_at(tag, 25, bank), 0);
+          drain("replacement order fill");
+        end
+        reads_before = board.read_requests;
+        for (int tag = 2; tag <= 4; tag++) begin
+          read(1, frame_at(tag, 25, bank), 1);
+        end
+        drain("replacement order hits");
+        if (board.read_requests != reads_before) begin
+          fail($sformatf("bank %0d: a frame other than the least recently used one was replaced", bank));
+        end
+        read(1, frame_at(1, 25, bank), 2);
+        drain("replacement order victim");
+        if (board.read_requests == reads_before) begin
+          fail($sformatf("bank %0d: the least recently used frame was still cached", bank));
         end
       end
 
