@@ -1236,7 +1236,7 @@ module cfc_tb;
       make_pool(5, 2, 7, 60);
       for (int bank = 0; bank < 4; bank++) begin
         for (int tag = 8; tag < 16; tag++) begin
-          preload(frame_at(tag, 12 + bank, bank), make_frame((tag < 12) ? 1 + (tag + bank) % 7 : 1));
+          preload(frame_at(tag, 12 + bank, bank), make_frame((tag < 12) ? 1 + (tag + bank) % 7 : (tag < 14) ? 7 : 1));
         end
       end
       setup();
@@ -1588,6 +1588,9 @@ module cfc_tb;
       int          length;
       int          wait_cycles;
       int          done;
+      int          writes_before;
+      longint      beats_before;
+      string       event_name;
 
       make_pool(5, 1, 6, 50);
       setup();
@@ -1642,9 +1645,40 @@ module cfc_tb;
         end
         check_pool();
       end
+      // Core resets while the codec holds work: once just after a frame beat
+      // of a writeback is taken, once just after the last beat of a frame read
       host0.ready_percent = 100;
       board.request_percent = 100;
       board.write_percent = 100;
+      board.latency_max = 1;
+      for (int round = 0; round < 4; round++) begin
+        writes_before = board.writes;
+        beats_before = board.last_beat_cycle;
+        traffic_stop = 0;
+        fork
+          random_traffic(0, 100000, 30, 30, 0);
+          random_traffic(1, 100000, 30, 30, 0);
+          begin
+            core_wait(200);
+            if (round % 2 == 0) begin
+              writes_before = board.writes;
+              wait (board.writes != writes_before && !model::in_index(board.last_write_address));
+            end else begin
+              beats_before = board.last_beat_cycle;
+              wait (board.last_beat_cycle != beats_before && board.last_read_frame);
+            end
+            traffic_stop = 1;
+            event_name = (round % 2 == 0) ? "a frame beat write" : "the last beat of a frame read";
+            $display("core reset just after %s at %0.1f ns", event_name, $realtime);
+            core_reset_assert();
+          end
+        join
+        host0.drop_queue();
+        host1.drop_queue();
+        core_reset_release(core_reset_cycles);
+        setup();
+        check_pool();
+      end
       final_checks();
 
       // Transfer length without resets

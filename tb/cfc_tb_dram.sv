@@ -28,6 +28,7 @@ module cfc_tb_dram (
   typedef struct {
     beat_t  data;
     bit     last;
+    bit     frame;
     longint due;
   } read_beat_t;
 
@@ -58,6 +59,8 @@ module cfc_tb_dram (
   int     writes          = 0;
   longint last_beat_cycle = 0;
   longint last_write_cycle = 0;
+  logic [28:0] last_write_address = '0;
+  bit     last_read_frame = 0;
 
   bit          request_held = 0;
   logic [28:0] held_request_addr;
@@ -139,12 +142,14 @@ module cfc_tb_dram (
       read_beat_t beat;
       beat.data = model::board_peek(rd_req_addr + 29'(b));
       beat.last = (b == beats - 1);
+      beat.frame = !model::in_index(rd_req_addr);
       beat.due = cycle + latency();
       read_q.push_back(beat);
     end
   endfunction
 
   function automatic void sample_read_data();
+    read_beat_t beat;
     if (!rd_data_valid) begin
       return;
     end
@@ -152,11 +157,12 @@ module cfc_tb_dram (
       fail("dram_rd_data_ready low while a beat is offered");
       return;
     end
-    void'(read_q.pop_front());
+    beat = read_q.pop_front();
     beat_shown = 0;
     beats_returned++;
     if (rd_data_last) begin
       last_beat_cycle = cycle;
+      last_read_frame = beat.frame;
     end
   endfunction
 
@@ -182,6 +188,7 @@ module cfc_tb_dram (
     end
     writes++;
     last_write_cycle = cycle;
+    last_write_address = wr_addr;
     model::board_write(wr_addr, wr_data, wr_strb);
   endfunction
 
