@@ -62,9 +62,23 @@ ci-early:
 .PHONY: ci-function ci-layout ci-early
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level to GDS and views, then the sign-off command at each level and
+# the project's own checks. Every run goes on after a failure, and the target
+# fails if any of them failed.
+signoff: bank-layout codec-layout top-layout
+	@failed=""; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) || failed="$$failed $$level"; done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "Not signed off:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Included fragments
 # ----------------------------------------------------------------------------
 
 -include model/Makefile.inc
 -include flow/Makefile.inc
+-include flow/grumium_cfc/rules.mk
 -include scripts/Makefile.inc

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hold.tcl
 
 # Liberty first: cells of a second corner read after the database are not
 # bound to their masters, and the tree builder then stops (CTS-0118)
@@ -279,10 +280,10 @@ repair_design
 # buffer allowance (RSZ-0060) on the port and shift paths.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 \
-      -max_buffer_percent 60 -verbose} message]} {
-  puts "Hold repair stopped early: $message"
-}
+repair_hold
+hold_cells_to_loads
+estimate_parasitics -placement
+repair_hold
 
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hold.tcl
 read_corners
 read_db $level_dir/5_2_cts.odb
 set ::clock_tree_built 1
@@ -52,10 +53,12 @@ legalize_and_reroute
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 \
-      -max_buffer_percent 60 -verbose} message]} {
-  puts "Hold repair stopped early: $message"
-}
+repair_hold
+global_route -start_incremental
+hold_cells_to_loads
+global_route -end_incremental -congestion_report_file $reports_dir/5_3_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_hold
 legalize_and_reroute
 check_placement -verbose
 

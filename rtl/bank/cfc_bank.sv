@@ -96,7 +96,7 @@ module cfc_bank
   logic               result_valid;
   logic               result_partial;
   logic               victim_read_q;
-  logic [DATA_W-1:0]  out_data;
+  logic [DATA_W-1:0]  rsp_data;
 
   assign scan_out = '0;
 
@@ -294,10 +294,10 @@ module cfc_bank
     .brsp_valid     (brsp_valid),
     .brsp_tag       (brsp_tag),
     .vict_valid     (vict_valid),
-    .out_data       (out_data)
+    .rsp_data       (rsp_data),
+    .vict_data      (vict_data)
   );
 
-  assign brsp_rdata = out_data;
-  assign vict_data  = out_data;
+  assign brsp_rdata = rsp_data;
 
 endmodule

@@ -41,7 +41,8 @@ module cfc_bank_data
   output logic              brsp_valid,
   output logic [BTAG_W-1:0] brsp_tag,
   output logic              vict_valid,
-  output logic [DATA_W-1:0] out_data
+  output logic [DATA_W-1:0] rsp_data,
+  output logic [DATA_W-1:0] vict_data
 );
 
   localparam int WORDS = 8;
@@ -154,8 +155,10 @@ module cfc_bank_data
   // Output registers
   // ------------------------------------------------------------------------
 
-  // One data register drives both brsp_rdata and vict_data, because the
-  // pipeline has stopped before a victim is read out.
+  // One data register for each edge: rsp_data drives brsp_rdata on the west
+  // edge and vict_data drives the east edge, 165 um away. A single register
+  // for both ended one side on a long wire behind a small buffer (first
+  // global route of the bank, -234.8 ps at SS).
   assign low_word  = {ram_rdata[3], ram_rdata[2], ram_rdata[1], ram_rdata[0]};
   assign high_word = {ram_rdata[7], ram_rdata[6], ram_rdata[5], ram_rdata[4]};
 
@@ -173,14 +176,18 @@ module cfc_bank_data
     if (result_valid) begin
       brsp_tag <= result_btag;
       if (result_write) begin
-        out_data <= '0;
+        rsp_data <= '0;
       end else if (result_word[0]) begin
-        out_data <= high_word;
+        rsp_data <= high_word;
       end else begin
-        out_data <= low_word;
+        rsp_data <= low_word;
       end
-    end else if (victim_read_q) begin
-      out_data <= victim_group_q ? high_word : low_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (victim_read_q) begin
+      vict_data <= victim_group_q ? high_word : low_word;
     end
   end
 

@@ -44,9 +44,27 @@ module cfc_bank_fill
     end
   end
 
+  // The fill register loads under an enable from registers alone: the wake
+  // ahead of a frame's first part, the part just taken, or a frame still
+  // short of its last part. An enable from fill_valid would become a clock
+  // gate's enable straight from the pin, and meet the gate's clock ahead of
+  // the tree (-19 ps at SS after the first tree). A load without a part is
+  // never marked by fill_q_valid, so nothing reads it.
+  logic fill_load;
+
+  assign fill_load = fill_wake_q | fill_q_valid | (fill_q_part != '0);
+
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
+    if (fill_load) begin
       fill_q_data <= fill_data;
+    end
+  end
+
+  // Every part from the codec comes in a cycle that loads
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!fill_valid || fill_load)
+        else $error("fill part taken in a cycle without a fill register load");
     end
   end
 
