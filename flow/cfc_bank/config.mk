@@ -71,8 +71,13 @@ export MACRO_HALO_Y           = 1.5
 
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M5
+# At 0.62 the cells packed into the band below the SRAM row and left the
+# lowest third of the core empty, and the first detailed-route pass left
+# 36,327 markers, mostly M2 shorts and end-of-line keep-outs at pins. A
+# density of 0.45 left 22,908, and a site of padding on each side 18,250.
 export PLACE_ROUTABILITY      = 1
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.45
+export CELL_PAD_SITES         = 1
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -91,9 +96,12 @@ export HOLD_CELLS             = */HB1xp67_ASAP7_75t_*
 # Routing
 # ----------------------------------------------------------------------------
 
-# Global-route capacity held back on M2 to M5. The east pins take every M4
-# track between y 15 and 55 um, and any reserve left overflow there: 0.20 and
-# 0.10 still overflowed after 25 extra iterations, and with no reserve the
-# route was free of overflow in ten.
+# Global-route capacity held back. The east pins take every M4 track between
+# y 15 and 55 um, and any reserve there left overflow (0.20 and 0.10 still
+# overflowed after 25 extra iterations), so M4 and M5 keep all their tracks.
+# M2 and M3 give up part of theirs to the cells' pin access, which the global
+# router does not see. With no reserve the detailed router's first pass left
+# 22,908 markers, and with these reserves about half as many.
 export GRT_ADJUSTMENT            = 0.0
+export GRT_LAYER_ADJUSTMENTS     = M2 0.4 M3 0.25
 export DETAILED_ROUTE_ITERATIONS = 64

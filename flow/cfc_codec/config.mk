@@ -69,8 +69,11 @@ export MAX_ROUTING_LAYER      = M5
 # Routability-driven placement inflated the logic column beside the SRAM
 # stack by 168% and diverged (GPL-0305); congestion is judged at global
 # routing instead.
+# Density, padding and the global-route reserves below follow the bank's
+# detailed-routing runs (M2 shorts and end-of-line keep-outs at pins).
 export PLACE_ROUTABILITY      = 0
-export PLACE_DENSITY          = 0.62
+export PLACE_DENSITY          = 0.52
+export CELL_PAD_SITES         = 1
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -90,4 +93,5 @@ export HOLD_CELLS             = */HB1xp67_ASAP7_75t_*
 # ----------------------------------------------------------------------------
 
 export GRT_ADJUSTMENT            = 0.0
+export GRT_LAYER_ADJUSTMENTS     = M2 0.4 M3 0.25
 export DETAILED_ROUTE_ITERATIONS = 64

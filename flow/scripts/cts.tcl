@@ -10,6 +10,7 @@ source [file dirname [info script]]/hold.tcl
 # bound to their masters, and the tree builder then stops (CTS-0118)
 read_corners
 read_db $level_dir/5_1_stitch.odb
+place_padding
 read_flow_sdc
 
 set block [ord::get_db_block]

@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/load.tcl
 read_libraries
-read_db $level_dir/5_4_route.odb
+read_db $level_dir/5_5_eco.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -50,9 +50,10 @@ foreach inst [$block getInsts] {
 }
 
 # Router markers left in the last iteration's report
-set markers 0
-if {[file exists $reports_dir/5_4_route_drc.rpt]} {
-  set file [open $reports_dir/5_4_route_drc.rpt]
+set markers "no report"
+if {[file exists $reports_dir/5_5_eco_drc.rpt]} {
+  set markers 0
+  set file [open $reports_dir/5_5_eco_drc.rpt]
   foreach line [split [read $file] "\n"] {
     if {[string match "violation type:*" $line]} { incr markers }
   }
@@ -74,6 +75,6 @@ puts $summary [format "%-20s %.1f" cell_area_um2 $cell_area]
 puts $summary [format "%-20s %.1f" slvt_pct [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 puts $summary [format "%-20s %.2f" utilization_pct [expr {100.0 * [rsz::utilization]}]]
 puts $summary [format "%-20s %.0f" wire_length_um [expr {$wire / double($dbu)}]]
-puts $summary [format "%-20s %d" router_markers $markers]
+puts $summary [format "%-20s %s" router_markers $markers]
 close $summary
 puts [exec cat $reports_dir/6_final_summary.txt]

@@ -7,6 +7,7 @@ source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/hold.tcl
 read_corners
 read_db $level_dir/5_2_cts.odb
+place_padding
 set ::clock_tree_built 1
 read_flow_sdc
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
@@ -33,6 +34,9 @@ if {[info exists ::env(CLOCK_NDR_OFF)] && $::env(CLOCK_NDR_OFF)} {
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $layers $::env(GRT_ADJUSTMENT)
+foreach {layer adjustment} [env_list GRT_LAYER_ADJUSTMENTS] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 100 \
   -congestion_report_file $reports_dir/5_3_congestion.rpt -verbose

@@ -88,6 +88,15 @@ proc physical_masters {} {
   return $names
 }
 
+# Sites of padding on each side of every cell, so that neighbouring cells'
+# pins do not crowd each other's M2 access. Legalization at every stage
+# keeps it.
+proc place_padding {} {
+  set sites [expr {[info exists ::env(CELL_PAD_SITES)] ? $::env(CELL_PAD_SITES) : 0}]
+  set_placement_padding -global -left $sites -right $sites
+  return $sites
+}
+
 proc save_stage {name} {
   write_db $::level_dir/$name.odb
   puts "Saved $::level_dir/$name.odb"

@@ -15,6 +15,7 @@ if {![check_setup -verbose]} {
 }
 
 set density $::env(PLACE_DENSITY)
+set padding [place_padding]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
@@ -23,12 +24,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Cells first with the pins where the floorplan left them, then the pins by
 # connectivity, then cells again with timing
-global_placement -skip_io -density $density
+global_placement -skip_io -density $density -pad_left $padding -pad_right $padding
 source [file dirname $::env(LEVEL_FLOORPLAN_TCL)]/pins.tcl
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v {*}$pin_options
 set modes [list -timing_driven]
 if {$::env(PLACE_ROUTABILITY)} { lappend modes -routability_driven }
-global_placement {*}$modes -density $density
+global_placement {*}$modes -density $density -pad_left $padding -pad_right $padding
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

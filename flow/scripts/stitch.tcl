@@ -5,6 +5,7 @@
 
 source [file dirname [info script]]/load.tcl
 read_db $level_dir/5_place.odb
+place_padding
 read_libraries
 
 set db     [ord::get_db]

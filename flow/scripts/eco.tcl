@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+read_corners
+read_db $level_dir/5_4_route.odb
+place_padding
+set ::clock_tree_built 1
+read_flow_sdc
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc in_ps {seconds} { return [sta::time_sta_ui $seconds] }
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# One extraction serves both corners, because the platform's rules hold one
+# process corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $level_dir/5_5_eco_routed.spef
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+proc eco_figures {title} {
+  set out [open $::reports_dir/5_5_eco_summary.txt a]
+  puts $out [format "%-8s setup_wns_ps  %.1f  setup_tns_ps  %.1f  hold_wns_ps  %.1f  hold_tns_ps  %.1f" $title \
+    [in_ps [sta::worst_slack_cmd max]] [in_ps [sta::total_negative_slack_cmd max]] \
+    [in_ps [sta::worst_slack_cmd min]] [in_ps [sta::total_negative_slack_cmd min]]]
+  close $out
+}
+file delete $reports_dir/5_5_eco_summary.txt
+eco_figures routed
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Every cell's master and place before the repair, to find the nets whose
+# pins change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+if {[catch {repair_timing -hold -hold_margin 2 -setup_margin 0 -max_buffer_percent 5 -verbose} message]} {
+  puts "Hold repair stopped early: $message"
+}
+
+# New and resized cells move, every other cell stays where it was routed
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Wires of every net on a new, resized or moved cell are routed again
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+    dict set nets [$net getName] $net
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts [format "ECO: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $nets]]
+global_route -end_incremental -congestion_report_file $reports_dir/5_5_eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route \
+  -output_drc $reports_dir/5_5_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+  -verbose 1
+check_antennas -report_file $reports_dir/5_5_eco_antennas.txt
+if {![design_is_routed]} {
+  puts "Error: unrouted nets remain after the ECO"
+  exit 1
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+eco_figures eco
+puts [exec cat $reports_dir/5_5_eco_summary.txt]
+file delete $spef
+
+save_stage 5_5_eco
