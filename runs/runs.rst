@@ -17,21 +17,30 @@ and DRC read none until a run reaches global and detailed routing. Areas are
 standard-cell area without taps, fill or macros. The record of each
 run is in the file named in the last column.
 
-=========  ===========  =========  ======  =======  ========  ========  =====  ==========  ====================
-Run        Level        Stage      WNS     TNS      Hold WNS  Overflow  DRC    Cells       Record
-                                   (ps)    (ps)     (ps)                       area (um2)
-=========  ===========  =========  ======  =======  ========  ========  =====  ==========  ====================
-place-1    cfc_bank     placement  +18.7   0        -7.9      none      none   2,480       first_placement.rst
-place-1    cfc_codec    placement  -4.2    -4.2     -8.0      none      none   3,511       first_placement.rst
-place-1    grumium_cfc  placement  -210    -1,238   -7.7      none      none   6,346       first_placement.rst
-place-2    grumium_cfc  placement  -138    -502     -7.7      none      none   6,346       second_placement.rst
-place-3    grumium_cfc  placement  -58     -514     -7.6      none      none   6,346       second_placement.rst
-place-4    grumium_cfc  placement  -106    -106     -7.6      none      none   6,343       second_placement.rst
-place-5    cfc_bank     placement  +23.1   0        -7.9      none      none   2,535       second_placement.rst
-place-5    cfc_codec    placement  +76.6   0        -8.0      none      none   3,489       second_placement.rst
-place-5    grumium_cfc  placement  +21.5   0        -7.7      none      none   6,343       second_placement.rst
-layout-1   cfc_bank     groute     -234.8  -2,599   -7.1      0         none   2,957       first_layout.rst
-=========  ===========  =========  ======  =======  ========  ========  =====  ==========  ====================
+=========  ===========  =========  ======  =======  ========  ========  ======  ==========  ====================
+Run        Level        Stage      WNS     TNS      Hold WNS  Overflow  DRC     Cells       Record
+                                   (ps)    (ps)     (ps)                        area (um2)
+=========  ===========  =========  ======  =======  ========  ========  ======  ==========  ====================
+place-1    cfc_bank     placement  +18.7   0        -7.9      none      none    2,480       first_placement.rst
+place-1    cfc_codec    placement  -4.2    -4.2     -8.0      none      none    3,511       first_placement.rst
+place-1    grumium_cfc  placement  -210    -1,238   -7.7      none      none    6,346       first_placement.rst
+place-2    grumium_cfc  placement  -138    -502     -7.7      none      none    6,346       second_placement.rst
+place-3    grumium_cfc  placement  -58     -514     -7.6      none      none    6,346       second_placement.rst
+place-4    grumium_cfc  placement  -106    -106     -7.6      none      none    6,343       second_placement.rst
+place-5    cfc_bank     placement  +23.1   0        -7.9      none      none    2,535       second_placement.rst
+place-5    cfc_codec    placement  +76.6   0        -8.0      none      none    3,489       second_placement.rst
+place-5    grumium_cfc  placement  +21.5   0        -7.7      none      none    6,343       second_placement.rst
+layout-1   cfc_bank     groute     -234.8  -2,599   -7.1      0         none    2,957       first_layout.rst
+layout-2   cfc_bank     groute     -4.2    -6.8     +8.0      0         36,327  not kept    second_layout.rst
+layout-2   cfc_codec    groute     -41.0   -168.6   +7.6      0         none    not kept    second_layout.rst
+layout-3   cfc_bank     groute     +4.5    0        -6.6      0         22,908  not kept    second_layout.rst
+layout-4   cfc_bank     route      -76.7   -766.0   +6.7      0         19      not kept    second_layout.rst
+layout-2   grumium_cfc  groute     -315.9  -22,784  -35.1     1,014     none    not kept    second_layout.rst
+=========  ===========  =========  ======  =======  ========  ========  ======  ==========  ====================
+
+From layout-2 on, WNS and hold are taken after global routing on its
+parasitics, DRC counts the detailed router's markers after its last pass
+(the first pass for layout-2 and layout-3), and the cell area was not kept.
 
 Hold is not repaired before the clock tree, so the hold figures only show
 that the 8 ps hold uncertainty binds every register-to-register path with ideal

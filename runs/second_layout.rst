@@ -3,9 +3,9 @@
 .. Partition layouts after the RTL fixes, and detailed routing
 .. ----------------------------------------------------------------------------
 
-================================================
-Runs layout-2 and layout-3: partitions to routing
-================================================
+=================================================================
+Runs layout-2 to layout-4 and the top: partitions to routing
+=================================================================
 
 1 What was run
 ==============
@@ -115,19 +115,101 @@ core empty, at a placement density of 0.62.
 Run layout-3 tried three changes on the bank, one at a time, each judged by
 the markers left after the first detailed-route pass (4 threads):
 
-===================================================  ========  =======  ========
+===================================================  ========  =======  =========
 Bank settings                                        WNS at    Markers  Markers
                                                      groute    at 60%   after
                                                      (ps)      of pass  pass 1
-===================================================  ========  =======  ========
+===================================================  ========  =======  =========
 density 0.62, no reserve (layout-2)                  -4.2      19,652   36,327
 density 0.45                                         +4.5      13,533   22,908
 density 0.45, one site of padding on each side       -6.3      10,950   18,250
 density 0.45, M2 and M3 reserves of 0.40 and 0.25    -26.2     7,440    not ended
-===================================================  ========  =======  ========
+===================================================  ========  =======  =========
 
 The reserves on M2 and M3 moved wiring to M4 and M5 (usage M4 58.9%, M5
 16.9%) and halved the markers at the same point of the pass, at a cost of
 22 ps of setup slack from the longer routes. The three changes are combined
 for the next run: density 0.45 (0.52 in the codec), one site of padding, and
 the reserves on M2 and M3, with M4 and M5 left whole for the pins.
+
+5 Run layout-4: the combined settings
+=====================================
+
+Run layout-4 built both partitions again from synthesis with the settings of
+commit 1328d92 (``make bank-route``, ``make codec-route``). The bank's
+figures are given below.
+
+=====================  ========  ========  =========  =========  ===========
+Stage                  WNS (ps)  TNS (ps)  Hold (ps)  Instances  Overflow
+=====================  ========  ========  =========  =========  ===========
+placement              +12.3     0         +19.4      21,465     none
+clock tree, repair     +10.8     0         -7.6       22,683     none
+global route, repair   -76.7     -766.0    +6.7       24,797     0 (39.1%)
+=====================  ========  ========  =========  =========  ===========
+
+The detailed route converged on 8 threads. The markers after each pass were
+10,464, 2,843, 2,118, 92 and 19, the first pass taking 22 minutes and the
+later ones a few each.
+
+The setup miss after global routing is again a hold cell at a pin:
+
+::
+
+  breq_be[29] (in) -> hold13130 (HB1, 156.3 ps) -> u_queue.entry_be[4][29]   -76.73
+  library setup time 51.8 ps (the HB1's slow edge at the flop)
+
+The cell feeds the same bit of all eight queue entries, so moving it to the
+end of its chain still leaves it driving the wire between them. The ECO stage
+(flow/scripts/eco.tcl) now copies such a cell to each further pin before its
+repair. On placement parasitics this took the bank from -3.7 ps to +14.8 ps
+before hold repair and +1.1 ps after it, with 1,647 copies.
+
+The codec's placement met +47.8 ps and its tree +15.2 ps, but hold repair on
+global-route parasitics began at -53.7 ps (TNS -19.8 ns), all on the staging
+SRAMs' data pins (wd_in), and had not ended when this record was written.
+The SRAMs' clock pins were hung on the tree on placement estimates, which put
+them at the registers' median, and on global-route parasitics their clock
+comes late.
+
+6 Top
+=====
+
+The top ran in a separate build against timing views written from the
+partitions' layout-2 clock trees (the routed views were not there in time),
+with the grid and floorplan fixes of this revision. Every M5-to-M8 via stack
+is now two cuts tall, so the M6 shape under each M8 strap is 0.132 um tall
+instead of 1.536 um, and the channels measure 11.664 um between columns and
+11.976 um between bank rows.
+
+=====================  ========  =========  =============  ========  ==========
+Stage                  WNS (ps)  TNS (ps)   Hold SS / FF   Overflow  Hold cells
+=====================  ========  =========  =============  ========  ==========
+placement              -50.8     -675       ideal          none      0
+clock tree, repair     -51.6     -372       +17.2 / +7.7   none      6,344
+global route           -315.9    -22,784    -24.5 / -35.1  1,014     6,344
+=====================  ========  =========  =============  ========  ==========
+
+The unit root clock gates now stand at the crossing of the channels, and the
+tree spread the registers over 644 to 740 ps at the top and 629 to 704 ps
+inside the partitions (pin arrival and view latency), 111.7 ps across the
+hierarchy against the limit of 100 ps. Hold cells fell from 11,297 to 6,344.
+
+Before the tree, a global route of the placed top left 108 overflow (84 on
+M6 over the banks), against 4,768 with the old grid. After the tree the
+overflow fell to 1,077 after six congestion iterations and rose again to
+1,660 after eight. What remains lies where the banks' buses meet the codec's
+west pins (x 380 to 410 um, y 40 to 100 um) and over bank 0 and bank 2 near
+y 100 um. On global-route parasitics the worst path is one buffer driving a
+fill bit from u_chan_codec_fill to u_bank0 over 821 ps of detoured wire, with
+the victim mux from u_bank0 and input pins into clock-gate enables behind it.
+The stage's hold repair was skipped in this measurement because it mended
+about one endpoint every 3 seconds. A detailed route of this congested
+database was started as a measurement only and stopped at 30% of its first
+pass (22,566 markers). The top stage now fails when overflow remains.
+
+7 Not checked here
+==================
+
+No level has a final database, GDS, final views or a whole sign-off run from
+these runs. The ECO stage, the final stage with its marker count, and the
+top's rules from detailed routing on have not run yet.

@@ -32,20 +32,22 @@ set index [lindex [instances_of fakeram7_2048x39] 0]
 # ----------------------------------------------------------------------------
 
 # Columns start on 432 nm, a multiple of the site and of the M1, M3 and M5
-# pitches, so partition pins on M5 stay on the top's tracks.
-proc column {x} { return [expr {ceil($x / 0.432 - 1e-9) * 0.432}] }
+# pitches, so partition pins on M5 stay on the top's tracks. Channel edges
+# round down, so that no channel comes out wider than TOP_CHANNEL.
+proc column {x} { return [expr {floor($x / 0.432 + 1e-9) * 0.432}] }
+proc column_up {x} { return [expr {ceil($x / 0.432 - 1e-9) * 0.432}] }
 
 set west_x  $margin
 set bank0_x [column [expr {$west_x + $::env(WEST_REGION) + $channel}]]
 set bank1_x [column [expr {$bank0_x + $bank_width + $channel}]]
 set codec_x [column [expr {$bank1_x + $bank_width + $channel}]]
 set east_x  [column [expr {$codec_x + $codec_width + $channel}]]
-set width   [column [expr {$east_x + $::env(EAST_REGION) - $margin}]]
+set width   [column_up [expr {$east_x + $::env(EAST_REGION) - $margin}]]
 
 # M4 pins land on the top's tracks when an R0 origin is on the 48 nm pitch
 # and an MX origin is half a pitch off it (the bank's height is on the pitch).
 set south_y [expr {floor($margin / 0.048) * 0.048 + 0.024}]
-set north_y [expr {ceil(($south_y + $bank_height + $channel) / 0.048) * 0.048}]
+set north_y [expr {floor(($south_y + $bank_height + $channel) / 0.048 + 1e-9) * 0.048}]
 set codec_y [expr {ceil($margin / 0.048) * 0.048}]
 set top     [expr {max($north_y + $bank_height, $codec_y + $codec_height)}]
 set height  [expr {ceil(($top - $margin) / 0.54) * 0.54}]

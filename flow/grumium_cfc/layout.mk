@@ -23,7 +23,7 @@ export CTS_LEAF_DELAY_PS      = 25
 export CTS_EXTRA_ARGS         = -no_insertion_delay
 export CLOCK_BALANCE_PCT      = 95
 export CLOCK_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
-export CLOCK_STAGE_PS         = 20
+export CLOCK_STAGE_PS         = 26
 export SETUP_MARGIN_PS        = 10
 export HOLD_MARGIN_PS         = 8
 export HOLD_CELLS             = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
@@ -33,5 +33,5 @@ export HOLD_CELLS             = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
 # ----------------------------------------------------------------------------
 
 export GRT_ADJUSTMENT            = 0.0
-export CLOCK_NDR_OFF             = 1
+export GRT_CONGESTION_ITERATIONS = 8
 export DETAILED_ROUTE_ITERATIONS = 64

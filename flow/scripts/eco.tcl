@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hold.tcl
 read_corners
 read_db $level_dir/5_4_route.odb
 place_padding
@@ -51,27 +52,83 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# A delay cell that feeds several capturing pins drives the wire between
+# them, which costs more setup than the cell's own delay (an HB1 on the eight
+# entries of a queue bit took 156 ps). Each further pin gets a copy of the
+# cell at the pin, fed from the same net, so that every copy drives only its
+# own pin.
+proc split_hold_fanout {} {
+  set block [ord::get_db_block]
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![is_hold_cell $inst]} { continue }
+    set output [[$inst findITerm Y] getNet]
+    set input  [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} { continue }
+    set loads [net_loads $output]
+    if {[llength $loads] < 2 || [llength [$output getBTerms]]} { continue }
+    if {[llength [lsearch -all -inline -not [lmap iterm $loads {is_hold_cell [$iterm getInst]}] 0]]} {
+      continue
+    }
+    foreach iterm [lrange $loads 1 end] {
+      set name [$inst getName]_split_$copies
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      set net  [odb::dbNet_create $block $name]
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      set box [$iterm getBBox]
+      $copy setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  puts "Hold cells: $copies copies at further capturing pins"
+}
+
 remove_fillers
 global_route -start_incremental
+
+# Hold cells that feed several pins are copied to each further pin, and every
+# chain stands at its pin. Only hold cells move while that is legalized.
+proc lock_cells {keep} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [{*}$keep $inst]} { continue }
+    $inst setPlacementStatus LOCKED
+  }
+}
+proc unlock_cells {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+}
+lock_cells is_hold_cell
+split_hold_fanout
+hold_cells_to_loads
+unlock_cells
+
+# The new nets have no extracted parasitics, so the repair times every net
+# on its global route
+global_route -end_incremental -congestion_report_file $reports_dir/5_5_eco_congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 if {[catch {repair_timing -hold -hold_margin 2 -setup_margin 0 -max_buffer_percent 5 -verbose} message]} {
   puts "Hold repair stopped early: $message"
 }
 
 # New and resized cells move, every other cell stays where it was routed
-set changed {}
-foreach inst [$block getInsts] {
+proc is_changed {inst} {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {![$inst isFixed]} {
-    $inst setPlacementStatus LOCKED
-  }
+  return [expr {![dict exists $::before $name] ||
+                [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]}]
 }
+set changed [llength [lmap inst [$block getInsts] {expr {[is_changed $inst] ? $inst : [continue]}}]]
+lock_cells is_changed
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+unlock_cells
 
 # Wires of every net on a new, resized or moved cell are routed again
 set nets [dict create]
@@ -89,7 +146,7 @@ foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts [format "ECO: %d cells new or resized, %d nets routed again" [llength $changed] [dict size $nets]]
+puts [format "ECO: %d cells new or resized, %d nets routed again" $changed [dict size $nets]]
 global_route -end_incremental -congestion_report_file $reports_dir/5_5_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------

@@ -45,7 +45,8 @@ set all_high $high
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$inst findITerm core_clk] eq "NULL"} { continue }
-  set lib $::env(BUILD_DIR)/[$master getName]/views/[$master getName]_$corner.lib
+  set lib [lsearch -inline [env_list PARTITION_LIBS] */[$master getName]_slow.lib]
+  set lib [string map [list _slow.lib _$corner.lib] $lib]
   set latency [view_latency $lib]
   set pin [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
   set first [expr {$pin + [dict get $latency min]}]

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hold.tcl
 
 # Liberty first: cells of a second corner read after the database are not
 # bound to their masters, and the tree builder then stops (CTS-0118)
@@ -76,6 +77,37 @@ foreach inst [$block getInsts] {
 puts "Clock: [llength $ram_pins] SRAM and [llength $partition_pins] partition clock pins off the tree"
 
 # ----------------------------------------------------------------------------
+# Unit root gates
+# ----------------------------------------------------------------------------
+
+# Each unit's root gate stands at the clock root, the cross point of the
+# channels between the four banks, so that a stopped unit also stops the
+# long branch to its region. The group gates stay beside their registers.
+lassign [lmap name {u_bank0 u_bank1 u_bank2} { [$block findInst $name] getBBox }] \
+  north_west north_east south_west
+set root_x [expr {([$north_west xMax] + [$north_east xMin]) / 2}]
+set root_y [expr {([$south_west yMax] + [$north_west yMin]) / 2}]
+set root_gates {}
+foreach iterm [$clock_port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *.u_gate.u_icg [$inst getName]]} {
+    lappend root_gates $inst
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set slot 0
+foreach gate $root_gates {
+  set x [expr {$root_x + (($slot % 4) - 2) * 2 * [[$gate getMaster] getWidth]}]
+  set y [expr {$root_y + (($slot / 4) - 1) * 2 * $row_height}]
+  place_cell $gate $x $y
+  incr slot
+}
+detailed_placement
+puts [format "Clock: %d unit root gates at the root (%.1f, %.1f)" [llength $root_gates] \
+  [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
@@ -89,6 +121,20 @@ clock_tree_synthesis \
   -repair_clock_nets {*}[env_list CTS_EXTRA_ARGS]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Register arrivals by unit, first, median and last, in ps
+proc arrival_table {title} {
+  set units [dict create]
+  foreach iterm [core_register_pins] {
+    dict lappend units [lindex [split [[$iterm getInst] getName] .] 0] [arrival $iterm]
+  }
+  puts "# $title"
+  dict for {unit values} $units {
+    set values [lsort -real $values]
+    puts [format "%-22s %6d %8.1f %8.1f %8.1f" $unit [llength $values] [lindex $values 0] \
+      [lindex $values [expr {[llength $values] / 2}]] [lindex $values end]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Balance at the clock gates
@@ -138,6 +184,8 @@ proc add_stages {loads count} {
     incr ::balance_stages
   }
 }
+arrival_table "register clock arrival after the tree"
+
 set balance_stages 0
 if {[env_list CLOCK_BALANCE_PCT] ne {}} {
   set stage $::env(CLOCK_STAGE_PS)
@@ -226,6 +274,8 @@ if {[env_list CLOCK_BALANCE_PCT] ne {}} {
     if {$balance_stages == $before} { break }
   }
 }
+
+arrival_table "register clock arrival after balancing"
 
 # ----------------------------------------------------------------------------
 # Tree nets and register arrivals
@@ -578,8 +628,10 @@ repair_design
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 \
-  -max_buffer_percent 50 -verbose
+repair_hold
+hold_cells_to_loads
+estimate_parasitics -placement
+repair_hold
 
 detailed_placement
 check_placement -verbose

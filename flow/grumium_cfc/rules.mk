@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# rules.mk
+# Top stages from scan stitching to GDS
+# ----------------------------------------------------------------------------
+
+# The top reads its layout settings from layout.mk, so that the placed
+# database's inputs stay as they are, and the partitions' views from
+# TOP_VIEW_DIR (the routed partitions' views by default).
+TOP_DIR      := $(BUILD)/grumium_cfc
+TOP_VIEW_DIR ?= views
+orfs_top      = $(subst flow/grumium_cfc/config.mk,flow/grumium_cfc/layout.mk,$(call orfs,grumium_cfc)) \
+                PARTITION_VIEW_DIR=$(TOP_VIEW_DIR)
+
+TOP_VIEWS := $(foreach level,cfc_bank cfc_codec,$(foreach view,$(level).lef $(level)_slow.lib $(level)_fast.lib,\
+               $(BUILD)/$(level)/$(TOP_VIEW_DIR)/$(view)))
+TOP_PARTITION_GDS := $(BUILD)/cfc_bank/6_final.gds $(BUILD)/cfc_codec/6_final.gds
+
+.PHONY: top-stitch top-cts top-grt top-route top-final top-timing top-gds top-layout
+
+top-stitch: $(TOP_DIR)/5_1_stitch.odb
+top-cts:    $(TOP_DIR)/5_2_cts.odb
+top-grt:    $(TOP_DIR)/5_3_grt.odb
+top-route:  $(TOP_DIR)/5_4_route.odb
+top-final:  $(TOP_DIR)/6_final.odb
+top-timing: $(TOP_DIR)/reports/6_final_timing.txt
+top-gds:    $(TOP_DIR)/6_final.gds
+top-layout: top-timing top-gds
+
+TOP_LAYOUT_SETTINGS := flow/grumium_cfc/config.mk flow/grumium_cfc/layout.mk
+
+$(eval $(call content,$(TOP_DIR)/inputs/5_1_stitch,$(FLOW_SCRIPTS) flow/scripts/top_stitch.tcl))
+$(eval $(call content,$(TOP_DIR)/inputs/5_2_cts,$(FLOW_SCRIPTS) flow/scripts/top_cts.tcl flow/scripts/hold.tcl \
+  $(TOP_LAYOUT_SETTINGS) constraints/grumium_cfc_func.sdc))
+$(eval $(call content,$(TOP_DIR)/inputs/5_3_grt,$(FLOW_SCRIPTS) flow/scripts/top_groute.tcl flow/scripts/hold.tcl \
+  $(TOP_LAYOUT_SETTINGS)))
+$(eval $(call content,$(TOP_DIR)/inputs/5_4_route,$(FLOW_SCRIPTS) flow/scripts/route.tcl $(TOP_LAYOUT_SETTINGS)))
+$(eval $(call content,$(TOP_DIR)/inputs/6_final,$(FLOW_SCRIPTS) flow/scripts/final.tcl flow/scripts/top_final.tcl))
+$(eval $(call content,$(TOP_DIR)/inputs/6_timing,$(FLOW_SCRIPTS) flow/scripts/corner.tcl flow/scripts/top_corner.tcl \
+  constraints/grumium_cfc_func.sdc))
+$(eval $(call content,$(TOP_DIR)/inputs/6_gds,flow/scripts/gds_vias.py))
+
+# ----------------------------------------------------------------------------
+# Scan chains, clock tree, routing
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/5_1_stitch.odb: $(TOP_DIR)/5_place.odb $(TOP_DIR)/inputs/5_1_stitch
+	$(call timed,grumium_cfc,5_1_stitch) $(orfs_top) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_stitch.tcl RUN_LOG_NAME_STEM=5_1_stitch
+
+$(TOP_DIR)/5_2_cts.odb: $(TOP_DIR)/5_1_stitch.odb $(TOP_DIR)/inputs/5_2_cts $(TOP_VIEWS)
+	$(call timed,grumium_cfc,5_2_cts) $(orfs_top) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_cts.tcl RUN_LOG_NAME_STEM=5_2_cts
+	$(call image,grumium_cfc,5_2_cts)
+
+$(TOP_DIR)/5_3_grt.odb: $(TOP_DIR)/5_2_cts.odb $(TOP_DIR)/inputs/5_3_grt $(TOP_VIEWS)
+	$(call timed,grumium_cfc,5_3_grt) $(orfs_top) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_groute.tcl RUN_LOG_NAME_STEM=5_3_grt
+
+$(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/5_3_grt.odb $(TOP_DIR)/inputs/5_4_route
+	$(call timed,grumium_cfc,5_4_route) $(orfs_top) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/route.tcl RUN_LOG_NAME_STEM=5_4_route
+
+# ----------------------------------------------------------------------------
+# Final database, timing, GDS
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_route.odb $(TOP_DIR)/inputs/6_final
+	$(call timed,grumium_cfc,6_final) $(orfs_top) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/top_final.tcl RUN_LOG_NAME_STEM=6_final
+	$(call image,grumium_cfc,6_final)
+
+# Parasitics and timing, one session a corner, each with the routed
+# partitions' view of its corner
+$(TOP_DIR)/reports/6_final_timing.txt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/inputs/6_timing $(TOP_VIEWS)
+	$(call timed,grumium_cfc,6_timing) bash -c 'for corner in $(CORNER_NAMES); do \
+	  $(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_corner.tcl \
+	    RUN_LOG_NAME_STEM=6_timing_$$corner TIMING_CORNER=$$corner || exit 1; done'
+	cat $(foreach corner,$(CORNER_NAMES),$(TOP_DIR)/reports/6_final_$(corner)_summary.txt \
+	  $(TOP_DIR)/reports/6_final_$(corner)_spread.txt) > $@
+
+# The partitions' streams are merged into the top's. The SRAMs have no
+# layout in the platform and stay empty cells. The technology file finds the
+# LEFs relative to the DEF's folder, so the DEF is streamed from the flow's
+# results folder and the GDS copied back.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/inputs/6_gds $(TOP_PARTITION_GDS)
+	mkdir -p $(TOP_DIR)/orfs/results/asap7/grumium_cfc/base
+	cp $(TOP_DIR)/6_final.def $(TOP_DIR)/orfs/results/asap7/grumium_cfc/base/6_final.def
+	rm -f $(TOP_DIR)/orfs/results/asap7/grumium_cfc/base/6_1_merged.gds
+	$(call timed,grumium_cfc,6_gds) $(orfs_top) do-gds \
+	  ADDITIONAL_GDS="$(abspath $(TOP_PARTITION_GDS))" GDS_ALLOW_EMPTY="fakeram.*"
+	cp $(TOP_DIR)/orfs/results/asap7/grumium_cfc/base/6_final.gds $@
+	python3 flow/scripts/gds_vias.py $@ > $(TOP_DIR)/reports/6_final_gds.txt || { cat $(TOP_DIR)/reports/6_final_gds.txt; exit 1; }
+	cat $(TOP_DIR)/reports/6_final_gds.txt

@@ -13,30 +13,35 @@ four times) and the codec (`cfc_codec`), at a core clock of 1.10 GHz, with
 ![Placed top level, run place-5](runs/images/grumium_cfc_place.png)
 
 The design is **not signed off**. This revision holds the full-size netlist
-of every level, placed with placed timing met at SS. Clock trees, routing, GDS
-and a whole sign-off run come next (see Status).
+of every level, with the bank detailed-routed (run layout-4) and the codec and
+the top taken through the clock tree and global routing. No level has a GDS
+or a whole sign-off run yet (see Status).
 
 ## Targets and results
 
 The table gives each target of the specification against the figure last
 measured and the run that made it. The bench figures come from the sign-off
-bench check on commit 2b78176, and the layout figures from run place-5
-(`runs/second_placement.rst`).
+bench check on commit f759c78, the placed figures from run place-5
+(`runs/second_placement.rst`) and the layout figures from runs layout-2 and
+layout-4 (`runs/second_layout.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, base, placed WNS at SS with OCV | 0.909 ns | bank +23.1 ps, codec +76.6 ps, top +21.5 ps | place-5 |
+| Core clock, WNS at SS after global routing | 0.909 ns | bank -76.7 ps (layout-4), codec -41.0 ps (layout-2), top -315.9 ps (layout-2, with overflow) | layout-2, layout-4 |
+| Clock skew across the hierarchy | 100 ps | 111.7 ps at the top's tree, on the partitions' tree-stage views | layout-2 |
+| Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows | layout-2 |
 | Tag path at 869.6 ps (placed, ideal clocks) | 490 ps of logic | slack +337 ps | place-5, `make bank-paths` |
 | Stream-pointer paths at 869.6 ps | 650 ps each | slack +331 ps and +412 ps | place-5, `make codec-paths` |
 | Hit throughput per port | 100% | 100% | bench test=workload |
 | Hit latency | 10 cycles | 7 cycles | bench test=workload |
 | Fill latency, staged frame to first bank write | 11 cycles | 9 cycles | bench test=workload |
 | Fill cycles per frame | 16/LANES, LANES 4 to 8 | 2 (LANES = 8) | bench test=workload |
-| Utilization, bank / codec | 52% / 54% | 51.6% / 53.7% at the floorplan | place-5 |
-| Cells, bank / codec / top | top at most 36,000 (size check) | 15,436 / 22,830 / 34,785 | place-5 synthesis |
+| Utilization, bank / codec | 52% / 54% | 50.9% / 53.7% at the floorplan | layout-4 |
+| Cells, bank / codec / top | top at most 36,000 (size check) | 15,584 / 22,826 / 34,785 | layout-4 synthesis |
 | Line and branch coverage | 90% each | top 98.8% / 98.8%, bank 99.2% / 99.2%, codec 100% / 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | passed at the top and at each partition | sign-off mutants |
-| APB clock, modes, skew, idle power, IR drop, Vt mix after layout, ECO to 1.15 GHz | specification | not measured yet | none |
+| APB clock, modes, idle power, IR drop, Vt mix after layout, ECO to 1.15 GHz | specification | not measured yet | none |
 
 ## Status
 
@@ -56,18 +61,30 @@ Closed in this revision:
 - The project's own checks (scan shift through every chain, four-state reset
   simulation, flat timing, layout figures, idle power, summed IR drop), each
   with a damaged input that must fail. The reset simulation runs in CI.
-- Scan stitching by location, the clock tree with two-corner repair and global
-  routing with no overflow at both partitions (run layout-1,
-  `runs/first_layout.rst`).
+- Scan stitching by location, the clock tree with two-corner repair, global
+  routing with no overflow at both partitions, and a bank whose detailed
+  route converges (markers after each pass 10,464, 2,843, 2,118, 92, 19; run
+  layout-4, `runs/second_layout.rst`). The bank got one output register for
+  each edge and a fill register loaded under an enable from registers alone.
+- The top's grid no longer cuts M6 over the partitions (overflow before the
+  tree 108, was 4,768), its channels are at most 12 um, its unit root gates
+  stand at the channel crossing, and its hold cells fell from 11,297 to 6,344.
 
 Open, with figures in `signoff/pending`:
 
-- No level has a detailed route, GDS or whole sign-off run yet. After global
-  routing the bank misses setup by 235 ps on its pin paths, and the top's
-  clock tree spreads 264 ps across the hierarchy with 11,297 hold buffers and
-  does not route globally (run layout-1).
-- The top's channels are 12.096 um wide against 12 um, and the idle-power
-  check has not yet failed on its bad input.
+- No level has a final database, GDS, views or whole sign-off run. The bank
+  misses setup by 76.7 ps after global routing (hold cells that feed several
+  pins). The ECO stage that copies them to each pin and repairs on extracted
+  parasitics (`flow/scripts/eco.tcl`) has not run yet.
+- The codec's global-route hold repair on its staging SRAMs' data pins
+  (-53.7 ps) had not ended, and its detailed route has not run with the new
+  settings.
+- The top still overflows after the tree (1,014 after eight iterations), where
+  the banks' buses meet the codec's west pins, misses setup by 316 ps on
+  global-route parasitics, and spreads its clock 111.7 ps across the
+  hierarchy against 100 ps. The RTL is not frozen, because the top's long
+  fill and victim paths may need another register.
+- The idle-power check has not yet failed on its bad input.
 - Frame-store slots are never freed (a stated capacity limit with SLOT_WAIT).
 - Mutants that no test catches, each because it changes no output that the
   specification defines: at the top the APB settle count after an APB reset,
@@ -93,7 +110,9 @@ for the protocol models (Debian package, installed by hand for `make model`).
 | `make model` | model-checks both protocol models (outside CI) |
 | `make bank-place`, `codec-place`, `top-place` | one level's flow up to placement; each stage has its own target |
 | `make bank-paths`, `codec-paths` | the budgeted paths at 869.6 ps on the placed database |
-| `make bank-layout`, `codec-layout` | a partition from placement to GDS and views: `-stitch`, `-cts`, `-grt`, `-route`, `-final`, `-timing`, `-gds`, `-abstract` |
+| `make bank-layout`, `codec-layout` | a partition from placement to GDS and views: `-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds`, `-abstract` |
+| `make top-layout` | the top from placement to GDS: `top-stitch`, `-cts`, `-grt`, `-route`, `-final`, `-timing`, `-gds` (the routed partitions' views by default) |
+| `make signoff` | every level to GDS, then the sign-off command at each level and the own checks |
 | `make own-checks`, `own-checks-fail` | the project's own checks on the final databases (`OWN_STAGE=placed` for placed ones), and each on its damaged input |
 
 `build/` holds every result and may be a link to a cache folder.
