@@ -34,12 +34,13 @@ layout-1   cfc_bank     groute     -234.8  -2,599   -7.1      0         none    
 layout-2   cfc_bank     groute     -4.2    -6.8     +8.0      0         36,327  not kept    second_layout.rst
 layout-2   cfc_codec    groute     -41.0   -168.6   +7.6      0         none    not kept    second_layout.rst
 layout-3   cfc_bank     groute     +4.5    0        -6.6      0         22,908  not kept    second_layout.rst
-layout-4   cfc_bank     route      -76.7   -766.0   +6.7      0         19      not kept    second_layout.rst
+layout-4   cfc_bank     route      -93.8   -1,595   -22.5     0         0       not kept    second_layout.rst
 layout-2   grumium_cfc  groute     -315.9  -22,784  -35.1     1,014     none    not kept    second_layout.rst
 =========  ===========  =========  ======  =======  ========  ========  ======  ==========  ====================
 
 From layout-2 on, WNS and hold are taken after global routing on its
-parasitics, DRC counts the detailed router's markers after its last pass
+parasitics (layout-4: on parasitics extracted after detailed routing), DRC
+counts the detailed router's markers after its last pass
 (the first pass for layout-2 and layout-3), and the cell area was not kept.
 
 Hold is not repaired before the clock tree, so the hold figures only show

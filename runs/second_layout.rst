@@ -147,9 +147,14 @@ clock tree, repair     +10.8     0         -7.6       22,683     none
 global route, repair   -76.7     -766.0    +6.7       24,797     0 (39.1%)
 =====================  ========  ========  =========  =========  ===========
 
-The detailed route converged on 8 threads. The markers after each pass were
-10,464, 2,843, 2,118, 92 and 19, the first pass taking 22 minutes and the
-later ones a few each.
+The detailed route converged on 8 threads in 67 minutes, with no marker left.
+The markers after each pass were 10,464, 2,843, 2,118, 92, 19, 19, 3, 3, 3, 3
+and 0, the first pass taking 22 minutes. On parasitics extracted from the
+routed bank (OpenRCX, the platform's rules) the bank misses setup by 93.8 ps
+(TNS -1,595 ps) and hold by 22.5 ps (TNS -88 ps) at the flow's two corners.
+
+.. image:: images/cfc_bank_route.png
+   :width: 100%
 
 The setup miss after global routing is again a hold cell at a pin:
 
@@ -163,6 +168,16 @@ end of its chain still leaves it driving the wire between them. The ECO stage
 (flow/scripts/eco.tcl) now copies such a cell to each further pin before its
 repair. On placement parasitics this took the bank from -3.7 ps to +14.8 ps
 before hold repair and +1.1 ps after it, with 1,647 copies.
+
+The first ECO on the routed bank made the same 1,647 copies, moved 8,551 hold
+cells by 4,431 um in all, and repaired 552 hold endpoints on global-route
+parasitics, on which it found no setup miss. It then destroyed the wires of
+the 6,575 nets on new, resized or moved cells. The incremental global route
+of those nets ended with congestion (GRT-0116), and with the congestion
+allowed the detailed router stood at 439,919 markers at 30% of its first pass.
+It was stopped. Moving every hold cell, and so routing a quarter of the nets
+again, is more than an ECO's router can take in place; the next ECO must move
+only the copies and the cells whose pins changed.
 
 The codec's placement met +47.8 ps and its tree +15.2 ps, but hold repair on
 global-route parasitics began at -53.7 ps (TNS -19.8 ns), all on the staging
@@ -211,5 +226,6 @@ pass (22,566 markers). The top stage now fails when overflow remains.
 ==================
 
 No level has a final database, GDS, final views or a whole sign-off run from
-these runs. The ECO stage, the final stage with its marker count, and the
-top's rules from detailed routing on have not run yet.
+these runs. The ECO stage failed on its first run as above. The final stage
+with its marker count, the per-corner timing, GDS and views, and the top's
+rules from detailed routing on have not run yet.

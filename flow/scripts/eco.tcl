@@ -147,7 +147,11 @@ foreach net [dict values $nets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts [format "ECO: %d cells new or resized, %d nets routed again" $changed [dict size $nets]]
-global_route -end_incremental -congestion_report_file $reports_dir/5_5_eco_congestion.rpt
+# The incremental route of the changed nets sees every other net's detailed
+# wires as fixed usage, and left congestion on the bank's first ECO. The
+# detailed router takes what is left, and its markers are the measure.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports_dir/5_5_eco_congestion_reroute.rpt
 
 # ----------------------------------------------------------------------------
 # Route

@@ -10,7 +10,7 @@ compressed on its way back. The block is built in ASAP7 as a top level
 four times) and the codec (`cfc_codec`), at a core clock of 1.10 GHz, with
 1.15 GHz planned by timing ECO.
 
-![Placed top level, run place-5](runs/images/grumium_cfc_place.png)
+![Top level after its clock tree, run layout-2](runs/images/grumium_cfc_cts.png)
 
 The design is **not signed off**. This revision holds the full-size netlist
 of every level, with the bank detailed-routed (run layout-4) and the codec and
@@ -28,7 +28,7 @@ layout-4 (`runs/second_layout.rst`).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, base, placed WNS at SS with OCV | 0.909 ns | bank +23.1 ps, codec +76.6 ps, top +21.5 ps | place-5 |
-| Core clock, WNS at SS after global routing | 0.909 ns | bank -76.7 ps (layout-4), codec -41.0 ps (layout-2), top -315.9 ps (layout-2, with overflow) | layout-2, layout-4 |
+| Core clock, WNS at SS | 0.909 ns | bank -93.8 ps routed and extracted (layout-4); after global routing codec -41.0 ps, top -315.9 ps with overflow (layout-2) | layout-2, layout-4 |
 | Clock skew across the hierarchy | 100 ps | 111.7 ps at the top's tree, on the partitions' tree-stage views | layout-2 |
 | Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows | layout-2 |
 | Tag path at 869.6 ps (placed, ideal clocks) | 490 ps of logic | slack +337 ps | place-5, `make bank-paths` |
@@ -62,9 +62,9 @@ Closed in this revision:
   simulation, flat timing, layout figures, idle power, summed IR drop), each
   with a damaged input that must fail. The reset simulation runs in CI.
 - Scan stitching by location, the clock tree with two-corner repair, global
-  routing with no overflow at both partitions, and a bank whose detailed
-  route converges (markers after each pass 10,464, 2,843, 2,118, 92, 19; run
-  layout-4, `runs/second_layout.rst`). The bank got one output register for
+  routing with no overflow at both partitions, and the bank detailed-routed
+  with no marker left (eleven passes, 67 minutes on 8 threads; run layout-4,
+  `runs/second_layout.rst`). The bank got one output register for
   each edge and a fill register loaded under an enable from registers alone.
 - The top's grid no longer cuts M6 over the partitions (overflow before the
   tree 108, was 4,768), its channels are at most 12 um, its unit root gates
@@ -72,10 +72,12 @@ Closed in this revision:
 
 Open, with figures in `signoff/pending`:
 
-- No level has a final database, GDS, views or whole sign-off run. The bank
-  misses setup by 76.7 ps after global routing (hold cells that feed several
-  pins). The ECO stage that copies them to each pin and repairs on extracted
-  parasitics (`flow/scripts/eco.tcl`) has not run yet.
+- No level has a final database, GDS, views or whole sign-off run. The routed
+  bank misses setup by 93.8 ps and hold by 22.5 ps on extracted parasitics,
+  mostly where one hold cell feeds several input flops. The ECO stage
+  (`flow/scripts/eco.tcl`) failed on its first run: it moved every hold cell
+  and rerouted 6,575 nets, and its detailed route was stopped at 439,919
+  markers.
 - The codec's global-route hold repair on its staging SRAMs' data pins
   (-53.7 ps) had not ended, and its detailed route has not run with the new
   settings.
