@@ -30,7 +30,7 @@ top-layout: top-timing top-gds
 TOP_LAYOUT_SETTINGS := flow/grumium_cfc/config.mk flow/grumium_cfc/layout.mk
 
 $(eval $(call content,$(TOP_DIR)/inputs/5_1_stitch,$(FLOW_SCRIPTS) flow/scripts/top_stitch.tcl))
-$(eval $(call content,$(TOP_DIR)/inputs/5_2_cts,$(FLOW_SCRIPTS) flow/scripts/top_cts.tcl flow/scripts/hold.tcl flow/scripts/sram_clock.tcl \
+$(eval $(call content,$(TOP_DIR)/inputs/5_2_cts,$(FLOW_SCRIPTS) flow/scripts/top_cts.tcl flow/scripts/hold.tcl flow/scripts/sram_clock.tcl flow/scripts/scan_leaf_order.tcl \
   $(TOP_LAYOUT_SETTINGS) constraints/grumium_cfc_func.sdc))
 $(eval $(call content,$(TOP_DIR)/inputs/5_3_grt_routed,$(FLOW_SCRIPTS) flow/scripts/top_groute.tcl \
   flow/grumium_cfc/grt_layers.tcl $(TOP_LAYOUT_SETTINGS)))

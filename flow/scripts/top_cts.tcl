@@ -6,6 +6,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/hold.tcl
 source [file dirname [info script]]/sram_clock.tcl
+source [file dirname [info script]]/scan_leaf_order.tcl
 
 # Liberty first: cells of a second corner read after the database are not
 # bound to their masters, and the tree builder then stops (CTS-0118)
@@ -737,6 +738,15 @@ proc add_repeaters {pass} {
 }
 add_repeaters 0
 add_repeaters 1
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Each scan link between two leaves takes hold cells for their skew, and a
+# link within one leaf needs none
+reorder_scan_by_leaf 9 $reports_dir/scan_chains.txt
 detailed_placement
 
 # ----------------------------------------------------------------------------
