@@ -61,10 +61,11 @@ module cfc_bank_fill
   end
 
   // Every part from the codec comes in a cycle that loads. Simulation checks
-  // it only once reset has been seen high, because with random initial
-  // values the synchronized reset can read low before it has acted.
-  // Synthesis reads the check as it did for the laid-out bank, which keeps
-  // the bank's netlist unchanged.
+  // it only once reset has been high at two edges running. From random
+  // initial values the synchronizer can read high for one edge and low for
+  // the next before the pin's level reaches it, while a channel register not
+  // yet in reset still passes a random fill_valid. Synthesis reads the check
+  // as it did for the laid-out bank, which keeps the bank's netlist unchanged.
 `ifdef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!reset) begin
@@ -73,10 +74,12 @@ module cfc_bank_fill
     end
   end
 `else
+  logic reset_last = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_seen <= reset_seen | reset;
+    reset_last <= reset;
+    reset_seen <= reset_seen | (reset & reset_last);
   end
 
   always_ff @(posedge clk) begin

@@ -167,9 +167,6 @@ Open, with figures in `signoff/pending`:
 - Partition slack and slew after the ECO round: bank setup -25.4 ps at SS,
   hold -8.8 ps at FF, slew 375 ps on one buffer's 95 loads; codec setup
   -23.8 ps at SS, hold -3.6 ps at FF, slew 371 ps on scan flops' nets.
-- One ECO round on the codec gave a netlist on which gatesim failed with the
-  second random seed (the bank's fill check, 1 us in); the cause is not
-  traced, and the codec runs no round.
 - Own checks on the final databases of layout-6: flat timing fails at every
   corner (setup -128.6 ps and skew 157.5 ps at SS), idle power is 14.10% of
   the workload's (limit 14%, read to six digits), and the static drop summed
