@@ -46,12 +46,15 @@ layout-7   cfc_codec    groute     -4.8    -4.8     +5.1      0         none    
 layout-7   grumium_cfc  groute     -121.0  -12,084  -5.8      0         none    not kept    fifth_layout.rst
 layout-7   cfc_bank     final      -32.2   -102.6   -8.8      0         0       3,087       fifth_layout.rst
 layout-7   cfc_codec    final      -23.8   -240.0   -3.6      0         0       3,678       fifth_layout.rst
+layout-8   grumium_cfc  groute     -82.8   -555     +0.9      0         none    not kept    sixth_layout.rst
+layout-8   grumium_cfc  final      -93.8   -26,772  -30.0     0         20      7,466       sixth_layout.rst
 =========  ===========  =========  ======  =======  ========  ========  ======  ==========  ====================
 
 From layout-2 on, WNS and hold are taken after global routing on its
 parasitics (layout-4, the layout-5 and layout-7 partitions' and the
-layout-6 top's final rows: on parasitics extracted after detailed routing,
-the partitions' hold at FF and the layout-6 top's at SS), DRC
+layout-6 and layout-8 tops' final rows: on parasitics extracted after detailed routing,
+the partitions' and the layout-8 top's hold at FF and the layout-6 top's
+at SS), DRC
 counts the detailed router's markers after its last pass
 (the first pass for layout-2 and layout-3), and the cell area was not kept.
 

@@ -10,19 +10,18 @@ compressed on its way back. The block is built in ASAP7 as a top level
 four times) and the codec (`cfc_codec`), at a core clock of 1.10 GHz, with
 1.15 GHz planned by timing ECO.
 
-![Top level after detailed routing, run layout-6](runs/images/grumium_cfc_final.png)
+![Top level after detailed routing, run layout-8](runs/images/grumium_cfc_final_8.png)
 
 The design is **not signed off**. The RTL is frozen, with the outlines given
-below; the only RTL change since the freeze links the partitions' scan
-chains in the top (sign-off's equivalence check called for it). The
-partitions were rebuilt in run layout-7 (`runs/fifth_layout.rst`) with the
-flow of this revision and ran sign-off whole: the bank is SIGNOFF OPEN on
-slack and electrical, and so is the codec. The top's routed
-database, GDS and sign-off run are still those of run layout-6
-(`runs/fourth_layout.rst`), made with the layout-5 partitions and an older
-flow; its detailed route stopped with 17,763 markers in the 12 um channel
-between the east banks and the codec, so its layout checks fail (see
-Status).
+below. Since the freeze the top's RTL links the partitions' scan chains
+(sign-off's equivalence check called for it), and the bank's fill check, a
+simulation-only assertion, arms once reset has read high at two edges
+running; synthesis gives the same netlists. The partitions were rebuilt in run layout-7 (`runs/fifth_layout.rst`) and are
+SIGNOFF OPEN on slack and electrical. The top was rebuilt on their routed
+views in run layout-8 (`runs/sixth_layout.rst`) with the flow of commit
+636fe6f: its detailed route ends with 20 markers (layout-6 had 17,763), and
+its whole sign-off run is SIGNOFF OPEN on routing, drc, lvs, slack, clocks,
+electrical and levels (see Status).
 
 | Level | Die (W x H, um) | Core (W x H, um) |
 |---|---|---|
@@ -36,16 +35,16 @@ The table gives each target of the specification against the figure last
 measured and the run that made it. The bench figures come from the sign-off
 bench check on this revision, the placed figures from run place-5
 (`runs/second_placement.rst`), the partitions' layout figures from run
-layout-7 (`runs/fifth_layout.rst`, the flow of this revision) and the top's
-from run layout-6 (`runs/fourth_layout.rst`, flow of commit b6d1adc, with the
-layout-5 partitions).
+layout-7 (`runs/fifth_layout.rst`) and the top's from run layout-8
+(`runs/sixth_layout.rst`, flow of commit 636fe6f, on the layout-7
+partitions).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, base, placed WNS at SS with OCV | 0.909 ns | bank +23.1 ps, codec +76.6 ps, top +21.5 ps | place-5 |
-| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank -25.4 ps (hold -8.8 ps FF), codec -23.8 ps (hold -3.6 ps FF); top -97.7 ps (hold -64.4 ps SS, -21.5 ps FF) on a route with 17,763 markers; flat across the levels -128.6 ps (hold -6.2 ps SS, -18.8 ps FF) with the layout-5 partitions | layout-7, layout-6 |
-| Clock skew across the hierarchy | 100 ps | 157.5 ps at SS, 108.8 ps at FF, flat on the final netlists (own check); 114.5 ps at the top's tree | layout-6 |
-| Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows (own layout check on the final top) | layout-6 |
+| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank -25.4 ps (hold -8.8 ps FF), codec -23.8 ps (hold -3.6 ps FF); top -93.8 ps (hold -8.1 ps SS, -30.0 ps FF); flat across the levels -110.1 ps (hold -8.1 ps SS, -30.0 ps FF) | layout-7, layout-8 |
+| Clock skew across the hierarchy | 100 ps | 121.5 ps at SS, 97.2 ps at TT, 81.5 ps at FF, flat on the final netlists (own check) | layout-8 |
+| Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows (own layout check on the final top) | layout-8 |
 | Tag path at 869.6 ps (placed, ideal clocks) | 490 ps of logic | slack +337 ps | place-5, `make bank-paths` |
 | Stream-pointer paths at 869.6 ps | 650 ps each | slack +331 ps and +412 ps | place-5, `make codec-paths` |
 | Hit throughput per port | 100% | 100% | bench test=workload |
@@ -53,12 +52,12 @@ layout-5 partitions).
 | Fill latency, staged frame to first bank write | 11 cycles | 9 cycles | bench test=workload |
 | Fill cycles per frame | 16/LANES, LANES 4 to 8 | 2 (LANES = 8) | bench test=workload |
 | Utilization, bank / codec | 52% / 54% | 53.85% / 54.74% final | layout-7 |
-| SLVT share | 25% | bank 4.89%, codec 2.70%, top 11.40% final | layout-7, layout-6 |
-| Clock pin slew at TT | 60 ps | met at both partitions (sign-off clocks); top 165.3 ps on 172 pins | layout-7, layout-6 |
-| Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 24,741, codec 26,993, top 53,306 final | layout-7, layout-6 |
+| SLVT share | 25% | bank 4.89%, codec 2.59%, top 11.43% final (own layout check) | layout-8 |
+| Clock pin slew at TT | 60 ps | met at both partitions (sign-off clocks); top 123.8 ps on 43 of 9,723 pins | layout-7, layout-8 |
+| Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 24,741, codec 26,979, top 45,824 final | layout-8 |
 | Line and branch coverage | 90% each | top 98.8% / 98.8%, bank 99.2% / 99.2%, codec 100% / 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 at the top; passed at each partition | sign-off mutants |
-| Idle power, summed IR drop | 14%, 2.5% | 14.10%, 12.33% on VDD (own checks) | layout-6 |
+| Idle power, summed IR drop | 14%, 2.5% | 13.92%, 1.503% on VDD and 1.327% on VSS (own checks) | layout-8 |
 | APB clock, ECO to 1.15 GHz | specification | not measured yet | none |
 
 ## Status
@@ -127,7 +126,7 @@ Closed in run layout-6 (`runs/fourth_layout.rst`):
   pins spread over 56.9 um of each side and the codec's fill pins over its
   height, and split hold cells' nets named apart.
 
-Closed in this revision, run layout-7 (`runs/fifth_layout.rst`):
+Closed in run layout-7 (`runs/fifth_layout.rst`):
 
 - Both partitions rebuilt from synthesis with the partition flow changes of
   commit c50aa30, to GDS, views and whole sign-off runs. Routing, drc, lvs
@@ -138,7 +137,7 @@ Closed in this revision, run layout-7 (`runs/fifth_layout.rst`):
 - The bank's side pins start at the core's foot (a pin below it stopped the
   detailed route), and the codec's fill pins are placed by connectivity (in
   bit order the codec did not route globally).
-- The ECO stage runs one repair round at each partition and routes the block
+- The ECO stage runs one repair round at the bank and routes the block
   again in it (the bank's route left three shorts at a data SRAM's pins,
   which an incremental reroute could not reach).
 - The top's scan chains link the partitions in the RTL, so that no partition
@@ -147,31 +146,47 @@ Closed in this revision, run layout-7 (`runs/fifth_layout.rst`):
   straps in narrow columns and wider top straps: 8.79% to 0.92% worst drop
   on a proxy analysis (not yet routed or signed off).
 
+Closed in this revision, run layout-8 (`runs/sixth_layout.rst`):
+
+- The top rebuilt on the layout-7 partitions' routed views, with this
+  revision's grid, to its final database, GDS and a whole sign-off run
+  (SIGNOFF OPEN, 22 passed). Equiv, rtl, ir, gatesim, mutants and the constraint checks
+  pass; the static drop is within its limit, where layout-6 read 12.08%, and
+  so are the own idle-power (13.92%) and summed-drop (1.503%) checks. The
+  idle-power check failed on its damaged input, the final netlists with
+  the root gates held open (27.76%).
+- The top's scan chains are walked leaf by leaf once the tree is built:
+  hold cells after the tree fell from 6,881 to 3,261, and the codec channel
+  held 127 of them where layout-7's trial had 1,393. The detailed route
+  ends after eleven passes with 20 markers, one of them in that channel
+  (layout-6: 17,763 after four).
+- The bank's fill check arms only once reset has read high at two edges
+  running, so the codec's gate-level runs no longer depend on the random
+  start (the finding of layout-7: 126 of 2,000 RTL starts had fired it).
+
 Open, with figures in `signoff/pending`:
 
-- The top has not been rebuilt with the layout-7 partitions and this
-  revision's flow: it was taken through global routing on the placed
-  partitions' views only (no overflow, setup -121.0 ps with the partitions
-  timed on ideal clocks). Its record is layout-6.
-- The top's detailed route (layout-6) stopped after 4 passes
-  (`TOP_ROUTE_ITERATIONS=3`) with 17,763 markers, 85% of them in the channel
-  between the east banks and the codec, where the two pin walls face each
-  other. Its layout checks fail on them, and its extracted timing is an
-  estimate.
-- Top timing: flat setup -128.6 ps at SS (layout-6), mostly gate enables
-  and host port paths; host0_rsp_ready to host0_req_ready misses by about
-  80 to 110 ps at placement with or without port buffers.
-- Clock spread across the hierarchy 157.5 ps flat at SS (limit 100 ps): the
-  partitions' clock pins arrive about 100 ps later once routed than the tree
-  stage planned.
+- The top's route leaves 20 markers, 7 of them shorts, at the crossing of
+  the column and row channels (x 233 um) and in the west region, so its
+  routing, drc and lvs fail. A reroute of the marked nets alone restarted
+  the whole detailed route and was stopped.
+- Top timing (layout-8, sign-off): setup -93.8 ps at SS from the far bank
+  into u_port0 and on the host ready feedthrough (-90.7 ps), whose second
+  gate stands 86 um inside; hold -30.0 ps at FF on 289 endpoints, the index
+  SRAM's write data. Flat across the levels: -110.1 ps setup at SS.
+- Top electrical: slew up to 577 ps on 883 pins at SS, from x1 port
+  registers and gates on 85 to 100 um wires; the top runs no slew repair
+  after global routing. Clock pin slew 123.8 ps at TT on 43 pins.
+- Clock skew across the hierarchy 121.5 ps flat at SS (limit 100 ps). The
+  codec's own register clock spread is 108 ps at SS once routed: an SRAM
+  clock feed was moved onto a net that clocks four clock gates, which then
+  arrive about 40 ps late.
 - Partition slack and slew after the ECO round: bank setup -25.4 ps at SS,
   hold -8.8 ps at FF, slew 375 ps on one buffer's 95 loads; codec setup
   -23.8 ps at SS, hold -3.6 ps at FF, slew 371 ps on scan flops' nets.
-- Own checks on the final databases of layout-6: flat timing fails at every
-  corner (setup -128.6 ps and skew 157.5 ps at SS), idle power is 14.10% of
-  the workload's (limit 14%, read to six digits), and the static drop summed
-  over the levels is 12.33% on VDD (limit 2.5%). The idle-power check has
-  not yet been seen to fail on its bad input.
+- Own flat timing on the final databases of layout-8 fails at every corner
+  (setup -110.1 ps and skew 121.5 ps at SS), and in shift mode OpenSTA
+  gives 28,974 clock pins behind clock gates no arrival.
 - Frame-store slots are never freed (a stated capacity limit with SLOT_WAIT).
 - Mutants that no test catches, each because it changes no output that the
   specification defines: at the top the APB settle count after an APB reset,
@@ -199,7 +214,7 @@ for the protocol models (Debian package, installed by hand for `make model`).
 | `make bank-paths`, `codec-paths` | the budgeted paths at 869.6 ps on the placed database |
 | `make bank-layout`, `codec-layout` | a partition from placement to GDS and views: `-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds`, `-abstract` (`ECO_ROUNDS=N` sets the ECO stage's repair rounds, each of which routes the partition again; one at the bank and none at the codec by default) |
 | `make check-gds-fails` | the GDS via check on the bank's GDS with its vias taken out, which must fail |
-| `make top-layout` | the top from placement to GDS: `top-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds` (the routed partitions' views by default; `TOP_ROUTE_ITERATIONS=N` caps the detailed route, 3 in run layout-6) |
+| `make top-layout` | the top from placement to GDS: `top-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds` (the routed partitions' views by default; `TOP_ROUTE_ITERATIONS=N` caps the detailed route, 10 in run layout-8) |
 | `make signoff` | every level to GDS, then the sign-off command at each level and the own checks |
 | `make own-checks`, `own-checks-fail` | the project's own checks on the final databases (`OWN_STAGE=placed` for placed ones), and each on its damaged input |
 
