@@ -200,6 +200,8 @@ counts 26,979 cells and 2.59% SLVT, where layout-7's record gives 26,993 and
 - Hold at the index SRAM's inputs and setup from the far banks into the
   ports.
 - The host ready feedthrough, whose gate the placer keeps beside u_port0.
-- The scan order by leaf at the partitions: the bank's tree stage in a
-  scratch run went from 3,124 to 436 leaf crossings and from 25,397 to
-  22,165 instances at equal setup slack; the partitions were not rebuilt.
+- The partitions with the scan order by leaf, which their tree stage now
+  uses: in scratch runs the bank went from 3,124 to 436 leaf crossings and
+  from 25,397 to 22,165 instances, and the codec from 2,272 to 327 and from
+  28,362 to 27,632, at equal setup slack, and the own scan check shifted
+  every chain of both. The partitions were not rebuilt.

@@ -6,6 +6,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/hold.tcl
 source [file dirname [info script]]/sram_clock.tcl
+source [file dirname [info script]]/scan_leaf_order.tcl
 
 # Liberty first: cells of a second corner read after the database are not
 # bound to their masters, and the tree builder then stops (CTS-0118)
@@ -139,6 +140,13 @@ balance_sram_leaves $ram_leaves 0 {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+reorder_scan_by_leaf 8 $reports_dir/scan_chains.txt
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair after the tree

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
 # scan_leaf_order.tcl
-# Top scan chains reordered by clock leaf
+# Scan chains reordered by clock leaf
 # ----------------------------------------------------------------------------
 
 # The stitch orders each chain by location before the tree exists. A link
 # between two leaves of the tree then needs hold cells for the leaves' skew,
 # while a link within one leaf never does. Once the tree is built, each
-# chain's top flops are walked leaf by leaf: the chains keep their members,
+# chain's own flops are walked leaf by leaf: the chains keep their members,
 # lengths, partition segments and synchronizer pairs.
 
 proc leaf_center {inst} {
@@ -50,9 +50,9 @@ proc nearest_walk {items from} {
 # Chains as stitched
 # ----------------------------------------------------------------------------
 
-# From scan_out[k] back to the head net (a partition's scan_out or the
-# scan_in buffer): the flops in shift order and the pin that takes the last
-# flop's output
+# From scan_out[k] back to the head net (a partition's scan_out at the top,
+# or a scan_in buffer): the flops in shift order and the pin that takes the
+# last flop's output
 proc top_segment {k} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm "scan_out\[$k\]"] getNet]
@@ -73,7 +73,7 @@ proc top_segment {k} {
     if {[string match SDFH* $master]} {
       set flops [linsert $flops 0 $inst]
       set net [[$inst findITerm SI] getNet]
-    } elseif {[string match BUF* $master] && [$inst getName] ne "scan_in_buffer_8"} {
+    } elseif {[string match BUF* $master] && ![string match scan_in_buffer_* [$inst getName]]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return [list $net [leaf_center $inst] $flops $tail]

@@ -166,6 +166,12 @@ Closed in this revision, run layout-8 (`runs/sixth_layout.rst`):
 
 Open, with figures in `signoff/pending`:
 
+- The partitions' tree stage now orders their scan chains by clock leaf as
+  the top's does (bank 25,397 to 22,165 instances, codec 28,362 to 27,632
+  after the tree at equal slack, in scratch runs whose chains shift). The
+  partitions and the top have not been rebuilt with it, so `make` rebuilds
+  every level from the partitions' tree stage, and the layout figures above
+  are those of the flow before it.
 - The top's route leaves 20 markers, 7 of them shorts, at the crossing of
   the column and row channels (x 233 um) and in the west region, so its
   routing, drc and lvs fail. A reroute of the marked nets alone restarted
