@@ -195,8 +195,11 @@ counts 26,979 cells and 2.59% SLVT, where layout-7's record gives 26,993 and
 - The route's 20 markers. A reroute of the marked nets alone, with their
   wires removed and the global router in incremental mode, restarted the
   detailed route of the whole top and was stopped.
-- Slew repair after global routing at the top, which the partitions run and
-  the top does not.
+- Slew repair after global routing at the top. The stage now runs it with a
+  20% margin: in a scratch run on this route's global-route database it
+  found 295 slew and 16 capacitance misses and cleared them with 346
+  buffers and 48 resized cells, at -82.8 ps setup (TNS -511 ps, was -555 ps)
+  and +0.3 ps hold. The top was not routed with it.
 - Hold at the index SRAM's inputs and setup from the far banks into the
   ports.
 - The host ready feedthrough, whose gate the placer keeps beside u_port0.

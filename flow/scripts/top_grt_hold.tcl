@@ -73,11 +73,15 @@ hold_round 2 25.0
 # ----------------------------------------------------------------------------
 
 # Hold cells that legalization pushed away from their loads in the full
-# codec channel cost the fill paths up to 400 ps of setup. Setup is
-# repaired once on the routed parasitics read back the same way, and a
+# codec channel cost the fill paths up to 400 ps of setup. Slew and setup
+# are repaired once on the routed parasitics read back the same way, and a
 # last hold round follows without moves.
 set files [read_back_routed]
 global_route -start_incremental -allow_congestion
+
+# Slew and load with a margin, because extraction after the detailed route
+# found x1 port registers and gates on 85 to 100 um wires up to 577 ps
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 3 -verbose
 repair_hold
 if {[catch {detailed_placement} message]} {

@@ -181,8 +181,11 @@ Open, with figures in `signoff/pending`:
   gate stands 86 um inside; hold -30.0 ps at FF on 289 endpoints, the index
   SRAM's write data. Flat across the levels: -110.1 ps setup at SS.
 - Top electrical: slew up to 577 ps on 883 pins at SS, from x1 port
-  registers and gates on 85 to 100 um wires; the top runs no slew repair
-  after global routing. Clock pin slew 123.8 ps at TT on 43 pins.
+  registers and gates on 85 to 100 um wires, which layout-8 did not repair
+  after global routing. The global-route stage now repairs slew and load
+  with a 20% margin: on layout-8's routed database it cleared 295 slew and
+  16 capacitance misses with 346 buffers, setup and hold unchanged, but the
+  top has not been routed with it. Clock pin slew 123.8 ps at TT on 43 pins.
 - Clock skew across the hierarchy 121.5 ps flat at SS (limit 100 ps). The
   codec's own register clock spread is 108 ps at SS once routed: an SRAM
   clock feed was moved onto a net that clocks four clock gates, which then
