@@ -117,33 +117,38 @@ proc eco_round {round} {
   }
   global_route -end_incremental -allow_congestion
 
-  # Every signal net loses its wires and is routed again, globally and in
-  # detail. With the untouched wires kept, this session's router found no
-  # access point on a pin of an untouched net (DRT-1231) and stopped, and the
-  # guides that the routed database keeps left 8,482 pins of the bank's
-  # untouched nets outside them.
-  set signal_nets [lmap net [$block getNets] {
-    expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
-  foreach net $signal_nets {
+  # Only the nets on new, resized or moved cells lose their wires; the
+  # router keeps every other net's wires. Where it then finds no access
+  # point on a pin (DRT-1231), that pin's net loses its wires too and the
+  # route runs again. Routing every net again, as this stage did before,
+  # cost the bank 11 ps of setup in run layout-9 for a round that mended
+  # hold alone.
+  foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment $layers $::env(GRT_ADJUSTMENT)
-  foreach {layer adjustment} [env_list GRT_LAYER_ADJUSTMENTS] {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations 100 -congestion_report_file $::reports_dir/5_5_eco_congestion.rpt
-  puts [format "ECO round %d: %d cells new or resized, %d nets on them, %d nets routed again" \
-    $round $changed [dict size $nets] [llength $signal_nets]]
+  puts [format "ECO round %d: %d cells new or resized, %d nets on them routed again" \
+    $round $changed [dict size $nets]]
 
   # Fill goes in ahead of the router, as at the route stage
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route \
-    -output_drc $::reports_dir/5_5_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-    -verbose 1
+  for {set try 1} {1} {incr try} {
+    if {![catch {detailed_route \
+           -output_drc $::reports_dir/5_5_eco_drc.rpt \
+           -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+           -verbose 1} message]} { break }
+    puts "ECO route try $try stopped: $message"
+    if {$try >= 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
+      error "ECO route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+    if {$net eq "NULL"} { error "ECO route failed on a pin without a net: $message" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "ECO route: net [$net getName] loses its wires, route again"
+  }
   return 1
 }
 
@@ -172,9 +177,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 extract_and_read
 lassign [eco_figures routed] setup_wns setup_tns hold_wns hold_tns
 
-# Repair rounds while setup or hold misses or route markers remain, none
-# unless ECO_ROUNDS asks for them: in the scratch runs a round's detailed route took as long
-# as the route stage, and the rounds have not yet been seen to converge
+# Repair rounds while setup or hold misses or route markers remain, as many
+# as ECO_ROUNDS asks for (the partitions' make rules ask for one, the top
+# none)
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set markers [expr {[file exists $reports_dir/5_4_route_drc.rpt] ?
   [regexp -all {violation type} [exec cat $reports_dir/5_4_route_drc.rpt]] : 0}]
