@@ -37,7 +37,7 @@ $(eval $(call content,$(TOP_DIR)/inputs/5_3_grt_routed,$(FLOW_SCRIPTS) flow/scri
 $(eval $(call content,$(TOP_DIR)/inputs/5_3_grt,$(FLOW_SCRIPTS) flow/scripts/top_grt_hold.tcl flow/scripts/hold.tcl \
   flow/grumium_cfc/grt_layers.tcl $(TOP_LAYOUT_SETTINGS)))
 $(eval $(call content,$(TOP_DIR)/inputs/5_4_route,$(FLOW_SCRIPTS) flow/scripts/route.tcl $(TOP_LAYOUT_SETTINGS)))
-$(eval $(call content,$(TOP_DIR)/inputs/5_5_eco,$(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/hold.tcl \
+$(eval $(call content,$(TOP_DIR)/inputs/5_5_eco,$(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/hold.tcl flow/scripts/port_clock.tcl \
   $(TOP_LAYOUT_SETTINGS) constraints/grumium_cfc_func.sdc))
 $(eval $(call content,$(TOP_DIR)/inputs/6_final,$(FLOW_SCRIPTS) flow/scripts/final.tcl flow/scripts/top_final.tcl))
 $(eval $(call content,$(TOP_DIR)/inputs/6_timing,$(FLOW_SCRIPTS) flow/scripts/corner.tcl flow/scripts/top_corner.tcl \

@@ -6,6 +6,7 @@
 set script_path [info script]
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/hold.tcl
+source [file dirname [info script]]/port_clock.tcl
 read_corners
 read_db $level_dir/5_4_route.odb
 place_padding
@@ -85,6 +86,12 @@ proc eco_round {round} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
+  }
+
+  # Late port registers' clock cells in SLVT, ahead of the repairs, which
+  # then see the clock as it will stand
+  if {[info exists ::env(PORT_SKEW_TARGET_PS)]} {
+    speed_port_clocks $::env(PORT_SKEW_TARGET_PS)
   }
 
   # Sizing, Vt swap and pin swap for setup: new buffers would be estimated
@@ -177,13 +184,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 extract_and_read
 lassign [eco_figures routed] setup_wns setup_tns hold_wns hold_tns
 
-# Repair rounds while setup or hold misses or route markers remain, as many
-# as ECO_ROUNDS asks for (the partitions' make rules ask for one, the top
-# none)
+# Repair rounds while setup or hold misses, route markers or, where
+# PORT_SKEW_TARGET_PS is set, late port registers remain, as many as
+# ECO_ROUNDS asks for (the partitions' make rules ask for one, the top none)
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set markers [expr {[file exists $reports_dir/5_4_route_drc.rpt] ?
   [regexp -all {violation type} [exec cat $reports_dir/5_4_route_drc.rpt]] : 0}]
-for {set round 1} {$round <= $rounds && ($setup_wns < 0 || $hold_wns < 0 || $markers)} {incr round} {
+proc ports_late {} {
+  return [expr {[info exists ::env(PORT_SKEW_TARGET_PS)] &&
+                [llength [late_port_registers $::env(PORT_SKEW_TARGET_PS)]]}]
+}
+for {set round 1} {$round <= $rounds && ($setup_wns < 0 || $hold_wns < 0 || $markers || [ports_late])} {incr round} {
   set markers 0
   if {![eco_round $round]} { break }
   extract_and_read
