@@ -78,6 +78,14 @@ proc eco_round {round} {
   }
   remove_fillers
 
+  # Late port registers' clock cells in SLVT, ahead of the repairs, which
+  # then see the clock as it will stand. The swap comes before the
+  # parasitics are estimated: after it, repair_timing stopped on an
+  # inconsistent parasitics state (EST-0104).
+  if {[info exists ::env(PORT_SKEW_TARGET_PS)]} {
+    speed_port_clocks $::env(PORT_SKEW_TARGET_PS)
+  }
+
   # The resizer's edits reach the global router, which crashes on them
   # (addDirtyNet) unless its incremental mode has started. Edited nets are
   # estimated from placement, every other net keeps its extracted
@@ -86,12 +94,6 @@ proc eco_round {round} {
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
-  }
-
-  # Late port registers' clock cells in SLVT, ahead of the repairs, which
-  # then see the clock as it will stand
-  if {[info exists ::env(PORT_SKEW_TARGET_PS)]} {
-    speed_port_clocks $::env(PORT_SKEW_TARGET_PS)
   }
 
   # Sizing, Vt swap and pin swap for setup: new buffers would be estimated
