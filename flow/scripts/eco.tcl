@@ -70,6 +70,46 @@ proc is_changed {inst} {
                 [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]}]
 }
 
+# Nets to route again after the router found no access point on a pin
+# (DRT-1231). The error that reaches Tcl names no pin, so the pins come from
+# the stage's log; where none can be read there, the nets on every cell
+# within 2 um of a new or resized cell stand in.
+proc access_nets {message} {
+  set block [ord::get_db_block]
+  set text $message
+  set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_5_eco"}]
+  set log [file join [env_list LOG_DIR] $stem.log]
+  if {[file readable $log]} { append text "\n" [exec tail -n 200 $log] }
+  set nets [dict create]
+  foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set cut [string last / $pin]
+    set name [string range $pin 0 [expr {$cut - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+    if {$inst eq "NULL"} { continue }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  if {[dict size $nets] == 0} {
+    set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+    set boxes [lmap inst [$block getInsts] {expr {[is_changed $inst] ? [$inst getBBox] : [continue]}}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach near $boxes {
+        if {[$box xMax] + $halo < [$near xMin] || [$near xMax] + $halo < [$box xMin] ||
+            [$box yMax] + $halo < [$near yMin] || [$near yMax] + $halo < [$box yMin]} { continue }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 proc eco_round {round} {
   set block [ord::get_db_block]
   set ::before [dict create]
@@ -148,15 +188,14 @@ proc eco_round {round} {
            -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
            -verbose 1} message]} { break }
     puts "ECO route try $try stopped: $message"
-    if {$try >= 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name]} {
+    if {$try >= 4 || ![string match "*DRT-1231*" $message]} {
       error "ECO route failed: $message"
     }
-    set inst [$block findInst $inst_name]
-    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
-    if {$net eq "NULL"} { error "ECO route failed on a pin without a net: $message" }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "ECO route: net [$net getName] loses its wires, route again"
+    foreach net [access_nets $message] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "ECO route: net [$net getName] loses its wires, route again"
+    }
   }
   return 1
 }
