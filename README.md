@@ -17,19 +17,15 @@ below. Since the freeze the top's RTL links the partitions' scan chains
 (sign-off's equivalence check called for it), and the bank's fill check, a
 simulation-only assertion, arms once reset has read high at two edges
 running; synthesis gives the same netlists. The partitions were rebuilt in
-run layout-9 (`runs/seventh_layout.rst`) with the flow of commit 2edf3a9:
-both route clean, the bank is SIGNOFF OPEN on slack (-18.1 ps) and
-electrical (one pin 2 ps over), and the codec SIGNOFF FAIL on clocks (one
-port register 0.85 ps over its skew limit) and OPEN on slack and
-electrical. On their views the top was rebuilt through global routing
-(-27.3 ps, no overflow) but not detail-routed, so the top's final database,
-GDS and whole sign-off run (SIGNOFF OPEN on routing, drc, lvs, slack,
-clocks, electrical and levels) are still those of run layout-8
-(`runs/sixth_layout.rst`, flow of commit 636fe6f, on the layout-7
-partitions). Commit 2edf3a9 is followed by margins at the partitions'
-global-route repair, proven on the bank in a scratch run (section 6 of the
-run's record) but not yet in a rebuild, so `make` rebuilds both partitions
-and then the top.
+run layout-10 (`runs/eighth_layout.rst`): the bank, with the flow of commit
+91637c0, is **SIGNOFF PASS** (27 passed; setup +6.1 ps, hold +2.8 ps), the
+first level signed off. The codec, whose ECO stage ran with the flow of commit 204fa20, is SIGNOFF OPEN on slack alone: one output path, a scan chain's last flop to scan_out[0], misses by 0.067 ps; clocks and electrical, which failed or stood open in layout-9, pass. The top's final database, GDS and whole
+sign-off run (SIGNOFF OPEN on routing, drc, lvs, slack, clocks, electrical
+and levels) are still those of run layout-8 (`runs/sixth_layout.rst`, flow
+of commit 636fe6f, on the layout-7 partitions): layout-9's top, built on
+the layout-9 partitions, was detail-routed in this run but its route did
+not converge (6,986 markers after six passes, three hours) and was
+stopped. The top has not yet been rebuilt on the layout-10 partitions, so `make` rebuilds the top from its tree on.
 
 | Level | Die (W x H, um) | Core (W x H, um) |
 |---|---|---|
@@ -43,14 +39,15 @@ The table gives each target of the specification against the figure last
 measured and the run that made it. The bench figures come from the sign-off
 bench check on this revision, the placed figures from run place-5
 (`runs/second_placement.rst`), the partitions' layout figures from run
-layout-9 (`runs/seventh_layout.rst`, flow of commit 2edf3a9) and the top's
+layout-10 (`runs/eighth_layout.rst`; the bank with the flow of commit
+91637c0, the codec with that of commit 204fa20) and the top's
 final figures from run layout-8 (`runs/sixth_layout.rst`, flow of commit
 636fe6f, on the layout-7 partitions).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, base, placed WNS at SS with OCV | 0.909 ns | bank +23.1 ps, codec +76.6 ps, top +21.5 ps | place-5 |
-| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank -18.1 ps (hold -6.6 ps SS in shift mode, met at FF), codec -13.4 ps (hold -6.5 ps FF); top -93.8 ps (hold -8.1 ps SS, -30.0 ps FF; -27.3 ps at global routing in layout-9); flat across the levels -110.1 ps (hold -8.1 ps SS, -30.0 ps FF) | layout-9, layout-8 |
+| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +6.1 ps (hold +2.8 ps, all modes and corners), codec met on every register path, output setup -0.067 ps on scan_out[0] (hold met); top -93.8 ps (hold -8.1 ps SS, -30.0 ps FF; -27.3 ps at global routing in layout-9); flat across the levels -110.1 ps (hold -8.1 ps SS, -30.0 ps FF) | layout-10, layout-8 |
 | Clock skew across the hierarchy | 100 ps | 121.5 ps at SS, 97.2 ps at TT, 81.5 ps at FF, flat on the final netlists (own check) | layout-8 |
 | Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows (own layout check on the final top) | layout-8 |
 | Tag path at 869.6 ps (placed, ideal clocks) | 490 ps of logic | slack +337 ps | place-5, `make bank-paths` |
@@ -59,10 +56,10 @@ final figures from run layout-8 (`runs/sixth_layout.rst`, flow of commit
 | Hit latency | 10 cycles | 7 cycles | bench test=workload |
 | Fill latency, staged frame to first bank write | 11 cycles | 9 cycles | bench test=workload |
 | Fill cycles per frame | 16/LANES, LANES 4 to 8 | 2 (LANES = 8) | bench test=workload |
-| Utilization, bank / codec | 52% / 54% | 52.85% / 54.62% final | layout-9 |
-| SLVT share | 25% | bank 5.76%, codec 2.65% (layout-9), top 11.43% (layout-8) final (own layout check) | layout-9, layout-8 |
-| Clock pin slew at TT | 60 ps | met at both partitions (sign-off clocks); top 123.8 ps on 43 of 9,723 pins | layout-9, layout-8 |
-| Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 21,927, codec 26,647 (layout-9), top 45,824 (layout-8) final | layout-9, layout-8 |
+| Utilization, bank / codec | 52% / 54% | 52.91% / 54.65% final | layout-10 |
+| SLVT share | 25% | bank 6.68%, codec 3.95% (layout-10), top 11.43% (layout-8) final (own layout check) | layout-10, layout-8 |
+| Clock pin slew at TT | 60 ps | met at both partitions (sign-off clocks); top 123.8 ps on 43 of 9,723 pins | layout-10, layout-8 |
+| Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 22,012, codec 26,701 (layout-10), top 45,824 (layout-8) final | layout-10, layout-8 |
 | Line and branch coverage | 90% each | top 98.8% / 98.8%, bank 99.2% / 99.2%, codec 100% / 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 at the top; passed at each partition | sign-off mutants |
 | Idle power, summed IR drop | 14%, 2.5% | 13.92%, 1.503% on VDD and 1.327% on VSS (own checks) | layout-8 |
@@ -172,7 +169,7 @@ Closed in run layout-8 (`runs/sixth_layout.rst`):
   running, so the codec's gate-level runs no longer depend on the random
   start (the finding of layout-7: 126 of 2,000 RTL starts had fired it).
 
-Closed in this revision, run layout-9 (`runs/seventh_layout.rst`):
+Closed in run layout-9 (`runs/seventh_layout.rst`):
 
 - Both partitions rebuilt with the scan order by leaf and this revision's
   flow, to GDS, views and whole sign-off runs; both route clean (the bank in
@@ -194,37 +191,50 @@ Closed in this revision, run layout-9 (`runs/seventh_layout.rst`):
   reads -27.3 ps (layout-8: -82.8 ps) with hold +4.9 ps at FF and no
   overflow.
 
+Closed in this revision, run layout-10 (`runs/eighth_layout.rst`):
+
+- The bank is signed off: SIGNOFF PASS, 27 passed, on its rebuild with
+  the flow of commit 91637c0 (setup +6.1 ps, hold +2.8 ps over all modes and
+  corners; layout-9 was OPEN at -18.1 ps). Its own scan (8 of 8 chains) and
+  layout checks pass.
+- The partitions' global-route repair keeps a 20% slew and load margin and
+  30 ps of setup margin: the bank read +2.9 ps there (layout-9: -6.1 ps) and
+  -1.1 ps after its detailed route (layout-9: -13.1 ps).
+- An ECO round routes again only the nets on new or resized cells, and
+  reroutes a net on whose pin the router finds no access point: the bank's
+  round took setup from -1.1 to +1.9 ps and hold from -3.8 to +4.0 ps on
+  its extraction, clean, in 31 minutes (layout-9's full reroute cost 11 ps
+  of setup). Both partitions run one round.
+- The codec's ECO round first puts into SLVT the clock cells of port
+  registers that stand more than 40 ps (the flow's measure) after the port
+  registers' mean clock arrival. u_decomp.decode_bank[1], 46.3 ps late at sign-off in layout-9 (limit 45.45 ps), got three SLVT clock cells and now reads 34.0 ps, and the codec's clocks check passes.
+- The codec's slew passes (layout-9: 374 ps on 69 pins), and its own scan
+  (8 of 8 chains) and layout checks pass.
+
 Open, with figures in `signoff/pending`:
 
-- The top's detailed route, final database, GDS and sign-off run on the
-  layout-9 partitions (about two hours of detailed routing; it did not fit
-  in this run). Until then the top's figures are layout-8's.
+- The top on the layout-10 partitions: tree, routes, final database, GDS
+  and sign-off. Until then the top's figures are layout-8's.
+- The top's detailed route does not converge as layout-9 builds the top:
+  6,986 markers after six passes in three hours on 7 threads, where
+  layout-8's route had 1,141 after four. Layout-9 added a slew repair and
+  1,000 hold cells at the top's global routing and moved the feedthrough
+  gates to the ports; which of these slowed the route was not traced.
 - The top's route left 20 markers in layout-8, 7 of them shorts, at u_bank3's
   north-west corner where its pins meet the channel registers' inverters
-  (x 233 um) and in the west region, so its routing, drc and lvs fail. A
-  reroute of the marked nets alone restarted the whole detailed route.
+  (x 233 um) and in the west region, so its routing, drc and lvs fail.
 - Top timing (layout-8, sign-off): setup -93.8 ps at SS, hold -30.0 ps at
   FF on the index SRAM's write data; electrical slew up to 577 ps on 883
-  pins; clock pin slew 123.8 ps at TT on 43 pins. Layout-9's flow changes
-  aim at each; at its global routing setup reads -27.3 ps and hold +4.9 ps
-  at FF, and 291 slew misses were repaired with a 20% margin, but that top
-  has not been routed.
-- Partition slack: input-port paths into the bank's queue (-18.1 ps) and
-  the codec's fill stage (-13.4 ps), where the capturing registers' clock
-  branch arrives 65 to 74 ps before the reference register's (late against
-  early with OCV) and weak input buffers drive long wires; codec hold -6.5 ps
-  at FF at a staging SRAM's inputs; bank shift-mode hold -6.6 ps on one
-  path. Global routing read the codec 25.6 ps better than its route.
-- Partition electrical: the codec's alignment-window scan flops and some
-  placement buffers reach 374 ps of slew at SS (69 pins); global routing read
-  them at 300 ps, with no margin in its repair. The bank has one pin at
-  322 ps. The partitions' global-route repair now keeps a 20% slew and load
-  margin and 30 ps of setup margin: on the bank in a scratch run the route
-  read -1.1 ps of setup (was -13.1 ps) and -3.8 ps of hold (was -0.7 ps);
-  neither partition has been rebuilt with it.
-- The codec's port-register skew, 46.3 ps on one register (limit 45.45 ps).
-- The bank's ECO round routes the bank again and cost 11 ps of setup while
-  mending hold; its route now ends clean without it.
+  pins; clock pin slew 123.8 ps at TT on 43 pins. At layout-9's global
+  routing setup read -27.3 ps and hold +4.9 ps at FF.
+- The codec's output setup: 0.067 ps on scan_out[0] from the last flop of
+  a scan chain (u_decomp.u_align.window_bytes[434]).
+- The codec's ECO route ended with 172 router markers, M1 and M2 spacing
+  between the rails and clock-gate nets, which sign-off's drc and lvs do
+  not find; the bank's ended clean. The ECO route's retry after DRT-1231
+  ran once, on the codec.
+- The codec's global-route stage takes 109 minutes; its hold repair finds
+  689 endpoints and routes again after each move.
 - Clock skew across the hierarchy 121.5 ps flat at SS (limit 100 ps; layout-8).
 - Own flat timing on the final databases of layout-8 fails at every corner
   (setup -110.1 ps and skew 121.5 ps at SS), and in shift mode OpenSTA
