@@ -30,7 +30,13 @@ export CLOCK_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
 export CLOCK_STAGE_PS         = 26
 export SETUP_MARGIN_PS        = 10
 export HOLD_MARGIN_PS         = 8
-export HOLD_CELLS             = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*
+# Offered HB3xp67 and HB4xp67 too, the repair took HB4xp67 (about twice
+# HB2xp67's delay, 1.4 times its area) for all but 57 of its cells: on the
+# layout-10 partitions' views the top's global-route stage then held 4,095
+# hold cells in place of 5,729 (HB2xp67), setup -16.8 ps in place of
+# -19.6 ps, and one 10 um bin of 2,500 cell pins or more in place of six.
+# The first named is the mend's cell.
+export HOLD_CELLS             = */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
 # Hold cells within this distance of their chain's end stay where they are
 export HOLD_MOVE_MIN_UM       = 5.0
 

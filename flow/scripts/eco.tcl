@@ -19,6 +19,12 @@ set spef  $level_dir/5_5_eco_routed.spef
 
 proc in_ps {seconds} { return [sta::time_sta_ui $seconds] }
 
+# Setup margin of the repairs, in ps (the library's unit). The flow's
+# extraction read the codec's scan_out[0] path 1.1 ps met after its round in
+# run layout-10, where sign-off read it 0.067 ps short, so a level can ask
+# for a margin (ECO_SETUP_MARGIN_PS); without one the repairs aim at zero.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : 0}]
+
 # Extraction drops the detailed router's patches from the wires that it
 # reads, and a later detailed route of the same database then left 571,932
 # markers a third into its first pass. Each database is therefore written
@@ -139,9 +145,9 @@ proc eco_round {round} {
   # Sizing, Vt swap and pin swap for setup: new buffers would be estimated
   # from the router's partial routes of this session (RSZ-0074). Buffer
   # removal would take hold cells out again.
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -verbose
-  if {[catch {repair_timing -hold -hold_margin 2 -setup_margin 0 -max_buffer_percent 5 -verbose} message]} {
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -verbose
+  if {[catch {repair_timing -hold -hold_margin 2 -setup_margin $::setup_margin -max_buffer_percent 5 -verbose} message]} {
     puts "Hold repair stopped early: $message"
   }
   mend_hold
@@ -225,9 +231,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 extract_and_read
 lassign [eco_figures routed] setup_wns setup_tns hold_wns hold_tns
 
-# Repair rounds while setup or hold misses, route markers or, where
-# PORT_SKEW_TARGET_PS is set, late port registers remain, as many as
-# ECO_ROUNDS asks for (the partitions' make rules ask for one, the top none)
+# Repair rounds while setup misses or stands within the margin, hold misses,
+# route markers or, where PORT_SKEW_TARGET_PS is set, late port registers
+# remain, as many as ECO_ROUNDS asks for (the partitions' make rules ask for
+# one, the top none)
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set markers [expr {[file exists $reports_dir/5_4_route_drc.rpt] ?
   [regexp -all {violation type} [exec cat $reports_dir/5_4_route_drc.rpt]] : 0}]
@@ -235,7 +242,7 @@ proc ports_late {} {
   return [expr {[info exists ::env(PORT_SKEW_TARGET_PS)] &&
                 [llength [late_port_registers $::env(PORT_SKEW_TARGET_PS)]]}]
 }
-for {set round 1} {$round <= $rounds && ($setup_wns < 0 || $hold_wns < 0 || $markers || [ports_late])} {incr round} {
+for {set round 1} {$round <= $rounds && ($setup_wns < $setup_margin || $hold_wns < 0 || $markers || [ports_late])} {incr round} {
   set markers 0
   if {![eco_round $round]} { break }
   extract_and_read
