@@ -28,19 +28,19 @@ cfc_codec,bench_idle_end_ns,12627.4
 cfc_codec,bench_idle_start_ns,10809.4
 cfc_codec,bench_workload_end_ns,10800.3
 cfc_codec,bench_workload_start_ns,8065.1
-cfc_codec,cell_area_um2,3662.36
+cfc_codec,cell_area_um2,3662.47
 cfc_codec,core_area_um2,18198.6
 cfc_codec,die_area_um2,18858.1
 cfc_codec,excepted_endpoints,4
 cfc_codec,exceptions,6
-cfc_codec,hold_slack_ns,0.003078
+cfc_codec,hold_slack_ns,0.002994
 cfc_codec,max_delays_ns,10.909
 cfc_codec,period_ns,0.909
-cfc_codec,power_mw,8.15182
-cfc_codec,setup_slack_ns,-6.7e-05
+cfc_codec,power_mw,8.15179
+cfc_codec,setup_slack_ns,0.005931
 cfc_codec,synth_cells,22826
 cfc_codec,timed_endpoints,18762
-cfc_codec,wire_length_um,400879
+cfc_codec,wire_length_um,400885
 grumium_cfc,bench_fill_cycles_per_frame,2
 grumium_cfc,bench_fill_latency_cycles,9
 grumium_cfc,bench_hit_latency_cycles,7

@@ -11,8 +11,6 @@ read_corners
 read_db $level_dir/5_4_route.odb
 place_padding
 set ::clock_tree_built 1
-read_flow_sdc
-unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 set block [ord::get_db_block]
 set spef  $level_dir/5_5_eco_routed.spef
@@ -40,7 +38,22 @@ proc extract_and_read {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
   }
+  if {!$::sdc_read} {
+    read_flow_sdc
+    unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+    set ::sdc_read 1
+    puts "Port budget reference: [lsort [array names ::clock_arrival::chosen]]"
+  }
 }
+
+# The port budgets are measured from the register nearest the mean clock
+# arrival, which the SDC picks as it is read. Read before the extracted
+# parasitics, as this stage did up to run layout-11, the codec's SDC picked
+# another register than sign-off, which reads them first: after the codec's
+# round the flow read its scan_out[0] path +4.9 ps, sign-off 0.122 ps short.
+# The SDC is read once, on the first extraction; OpenSTA cannot replace an
+# input delay that has a reference pin, so a later read could not move it.
+set sdc_read 0
 
 file delete $reports_dir/5_5_eco_summary.txt
 proc eco_figures {title} {
