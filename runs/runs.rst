@@ -58,17 +58,23 @@ layout-10  cfc_bank     groute     +2.9    0        +3.6      0         none    
 layout-10  cfc_codec    groute     +9.1    0        -1.5      0         none    not kept    eighth_layout.rst
 layout-10  cfc_bank     final      +1.9    0        +4.0      0         0       2,932       eighth_layout.rst
 layout-10  cfc_codec    final      +1.1    0        +3.1      0         172     3,662       eighth_layout.rst
+layout-11  grumium_cfc  groute     -16.8   -113     +4.4      0         none    not kept    ninth_layout.rst
+layout-11  cfc_codec    final      +5.8    0        +3.0      0         173     3,662       ninth_layout.rst
+layout-11  cfc_bank     final      +5.5    0        -0.3      0         0       2,933       ninth_layout.rst
+layout-11  grumium_cfc  route      none    none     none      0         14,126  not kept    ninth_layout.rst
 =========  ===========  =========  ======  =======  ========  ========  ======  ==========  ====================
 
 From layout-2 on, WNS and hold are taken after global routing on its
-parasitics (layout-4, the layout-5, layout-7, layout-9 and layout-10
-partitions' and the layout-6 and layout-8 tops' final rows: on parasitics
-extracted after detailed routing, layout-10's as its ECO stage read them,
+parasitics (layout-4, the layout-5, layout-7, layout-9, layout-10 and
+layout-11 partitions' and the layout-6 and layout-8 tops' final rows: on
+parasitics extracted after detailed routing, layout-10's and layout-11's as
+their ECO stage read them,
 the partitions' and the layout-8 top's hold at FF and the layout-6 top's
 at SS), DRC
 counts the detailed router's markers after its last pass
 (the first pass for layout-2 and layout-3; the sixth for the layout-9 top's
-route, stopped in its seventh, whose timing was not taken), and the cell
+route, stopped in its seventh, and the fourth for the layout-11 top's
+scratch route, whose timing was not taken), and the cell
 area was not kept.
 
 Hold is not repaired before the clock tree, so the hold figures only show

@@ -16,16 +16,19 @@ The design is **not signed off**. The RTL is frozen, with the outlines given
 below. Since the freeze the top's RTL links the partitions' scan chains
 (sign-off's equivalence check called for it), and the bank's fill check, a
 simulation-only assertion, arms once reset has read high at two edges
-running; synthesis gives the same netlists. The partitions were rebuilt in
-run layout-10 (`runs/eighth_layout.rst`): the bank, with the flow of commit
-91637c0, is **SIGNOFF PASS** (27 passed; setup +6.1 ps, hold +2.8 ps), the
-first level signed off. The codec, whose ECO stage ran with the flow of commit 204fa20, is SIGNOFF OPEN on slack alone: one output path, a scan chain's last flop to scan_out[0], misses by 0.067 ps; clocks and electrical, which failed or stood open in layout-9, pass. The top's final database, GDS and whole
+running; synthesis gives the same netlists. Both partitions are signed off
+in run layout-11 (`runs/ninth_layout.rst`), each rebuilt from its ECO stage
+with the flow of commit 6da315c: the bank is **SIGNOFF PASS** (27 passed;
+setup +5.3 ps, hold +0.25 ps) and the codec is **SIGNOFF PASS** (27 passed;
+setup +5.9 ps, hold +3.0 ps). The top's final database, GDS and whole
 sign-off run (SIGNOFF OPEN on routing, drc, lvs, slack, clocks, electrical
 and levels) are still those of run layout-8 (`runs/sixth_layout.rst`, flow
-of commit 636fe6f, on the layout-7 partitions): layout-9's top, built on
-the layout-9 partitions, was detail-routed in this run but its route did
-not converge (6,986 markers after six passes, three hours) and was
-stopped. The top has not yet been rebuilt on the layout-10 partitions, so `make` rebuilds the top from its tree on.
+of commit 636fe6f, on the layout-7 partitions). Rebuilt in layout-11 on the
+partitions' views of commit 873a414, the top reached global routing with no
+overflow (-16.8 ps, hold +4.4 ps), but its detailed route does not converge
+(66,730 and 32,035 markers after two passes, 14,126 after four in a
+scratch route; layout-8's had 12,140 and 1,141) and was stopped, so `make`
+rebuilds the top from its tree on.
 
 | Level | Die (W x H, um) | Core (W x H, um) |
 |---|---|---|
@@ -39,15 +42,15 @@ The table gives each target of the specification against the figure last
 measured and the run that made it. The bench figures come from the sign-off
 bench check on this revision, the placed figures from run place-5
 (`runs/second_placement.rst`), the partitions' layout figures from run
-layout-10 (`runs/eighth_layout.rst`; the bank with the flow of commit
-91637c0, the codec with that of commit 204fa20) and the top's
+layout-11 (`runs/ninth_layout.rst`; both with the flow of commit 6da315c)
+and the top's
 final figures from run layout-8 (`runs/sixth_layout.rst`, flow of commit
 636fe6f, on the layout-7 partitions).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, base, placed WNS at SS with OCV | 0.909 ns | bank +23.1 ps, codec +76.6 ps, top +21.5 ps | place-5 |
-| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +6.1 ps (hold +2.8 ps, all modes and corners), codec met on every register path, output setup -0.067 ps on scan_out[0] (hold met); top -93.8 ps (hold -8.1 ps SS, -30.0 ps FF; -27.3 ps at global routing in layout-9); flat across the levels -110.1 ps (hold -8.1 ps SS, -30.0 ps FF) | layout-10, layout-8 |
+| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +5.3 ps (hold +0.25 ps, all modes and corners), codec +5.9 ps (hold +3.0 ps); top -93.8 ps (hold -8.1 ps SS, -30.0 ps FF; -16.8 ps at global routing in layout-11); flat across the levels -110.1 ps (hold -8.1 ps SS, -30.0 ps FF) | layout-11, layout-8 |
 | Clock skew across the hierarchy | 100 ps | 121.5 ps at SS, 97.2 ps at TT, 81.5 ps at FF, flat on the final netlists (own check) | layout-8 |
 | Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows (own layout check on the final top) | layout-8 |
 | Tag path at 869.6 ps (placed, ideal clocks) | 490 ps of logic | slack +337 ps | place-5, `make bank-paths` |
@@ -56,10 +59,10 @@ final figures from run layout-8 (`runs/sixth_layout.rst`, flow of commit
 | Hit latency | 10 cycles | 7 cycles | bench test=workload |
 | Fill latency, staged frame to first bank write | 11 cycles | 9 cycles | bench test=workload |
 | Fill cycles per frame | 16/LANES, LANES 4 to 8 | 2 (LANES = 8) | bench test=workload |
-| Utilization, bank / codec | 52% / 54% | 52.91% / 54.65% final | layout-10 |
-| SLVT share | 25% | bank 6.68%, codec 3.95% (layout-10), top 11.43% (layout-8) final (own layout check) | layout-10, layout-8 |
-| Clock pin slew at TT | 60 ps | met at both partitions (sign-off clocks); top 123.8 ps on 43 of 9,723 pins | layout-10, layout-8 |
-| Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 22,012, codec 26,701 (layout-10), top 45,824 (layout-8) final | layout-10, layout-8 |
+| Utilization, bank / codec | 52% / 54% | 52.91% / 54.65% final | layout-11 |
+| SLVT share | 25% | bank 6.67%, codec 3.94% (layout-11), top 11.43% (layout-8) final (own layout check) | layout-11, layout-8 |
+| Clock pin slew at TT | 60 ps | met at both partitions (sign-off clocks); top 123.8 ps on 43 of 9,723 pins | layout-11, layout-8 |
+| Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 22,026, codec 26,701 (layout-11), top 45,824 (layout-8) final | layout-11, layout-8 |
 | Line and branch coverage | 90% each | top 98.8% / 98.8%, bank 99.2% / 99.2%, codec 100% / 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 at the top; passed at each partition | sign-off mutants |
 | Idle power, summed IR drop | 14%, 2.5% | 13.92%, 1.503% on VDD and 1.327% on VSS (own checks) | layout-8 |
@@ -191,7 +194,7 @@ Closed in run layout-9 (`runs/seventh_layout.rst`):
   reads -27.3 ps (layout-8: -82.8 ps) with hold +4.9 ps at FF and no
   overflow.
 
-Closed in this revision, run layout-10 (`runs/eighth_layout.rst`):
+Closed in run layout-10 (`runs/eighth_layout.rst`):
 
 - The bank is signed off: SIGNOFF PASS, 27 passed, on its rebuild with
   the flow of commit 91637c0 (setup +6.1 ps, hold +2.8 ps over all modes and
@@ -211,28 +214,47 @@ Closed in this revision, run layout-10 (`runs/eighth_layout.rst`):
 - The codec's slew passes (layout-9: 374 ps on 69 pins), and its own scan
   (8 of 8 chains) and layout checks pass.
 
+Closed in this revision, run layout-11 (`runs/ninth_layout.rst`):
+
+- Both partitions are signed off with the flow of commit 6da315c: the bank
+  SIGNOFF PASS (27 passed; setup +5.3 ps, hold +0.25 ps) and the codec
+  SIGNOFF PASS (27 passed; setup +5.9 ps, hold +3.0 ps), each with its own
+  scan (8 of 8 chains) and layout checks passing.
+- The ECO stage reads the SDC once the first extraction is read, so that
+  the port budgets' reference register is picked on extracted parasitics as
+  sign-off's is. Read before, the codec's budgets used another register and
+  the flow read scan_out[0] +4.9 ps where sign-off read it 0.122 ps short;
+  now the round saw -7.2 ps and repaired it. A level can give its round a
+  setup margin (`ECO_SETUP_MARGIN_PS`, 5 ps at the codec).
+- The top's hold repair takes HB4xp67 delay cells: at global routing 4,095
+  hold cells in place of 5,729, setup -16.8 ps in place of -19.6 ps, and one
+  10 um bin of 2,500 cell pins or more in place of six.
+
 Open, with figures in `signoff/pending`:
 
-- The top on the layout-10 partitions: tree, routes, final database, GDS
-  and sign-off. Until then the top's figures are layout-8's.
-- The top's detailed route does not converge as layout-9 builds the top:
-  6,986 markers after six passes in three hours on 7 threads, where
-  layout-8's route had 1,141 after four. Layout-9 added a slew repair and
-  1,000 hold cells at the top's global routing and moved the feedthrough
-  gates to the ports; which of these slowed the route was not traced.
+- The top on the signed-off partitions: its detailed route, final database,
+  GDS and sign-off. Until then the top's figures are layout-8's.
+- The top's detailed route does not converge: in layout-11, 66,730 and
+  32,035 markers after two passes and 14,126 after four (layout-8: 40,301,
+  12,140, 11,349 and 1,141; layout-9: 60,943, 26,376, 23,341 and 9,945).
+  The larger hold cells did not lower the first passes. The markers
+  crowd in the row channel between the bank rows and where it meets the
+  west region (x 40 to 60 um, y 100 to 120 um: 4,725 of them) and the codec
+  column, on the fill, write-data and response buses; the cell density
+  there is layout-8's. The global-route stage's slew repair, which put 40
+  long-wire buffers into that mouth (layout-8: 11), is the first suspect;
+  not yet tested.
 - The top's route left 20 markers in layout-8, 7 of them shorts, at u_bank3's
   north-west corner where its pins meet the channel registers' inverters
   (x 233 um) and in the west region, so its routing, drc and lvs fail.
 - Top timing (layout-8, sign-off): setup -93.8 ps at SS, hold -30.0 ps at
   FF on the index SRAM's write data; electrical slew up to 577 ps on 883
-  pins; clock pin slew 123.8 ps at TT on 43 pins. At layout-9's global
-  routing setup read -27.3 ps and hold +4.9 ps at FF.
-- The codec's output setup: 0.067 ps on scan_out[0] from the last flop of
-  a scan chain (u_decomp.u_align.window_bytes[434]).
-- The codec's ECO route ended with 172 router markers, M1 and M2 spacing
-  between the rails and clock-gate nets, which sign-off's drc and lvs do
-  not find; the bank's ended clean. The ECO route's retry after DRT-1231
-  ran once, on the codec.
+  pins; clock pin slew 123.8 ps at TT on 43 pins. At layout-11's global
+  routing setup read -16.8 ps and hold +4.4 ps at FF.
+- The codec's ECO route ends with 173 router markers (M1 and M2 spacing on
+  its west half, kept through all 64 passes), which sign-off's drc and lvs
+  do not find; the bank's round, which swaps no clock cells, ends clean.
+  Not traced.
 - The codec's global-route stage takes 109 minutes; its hold repair finds
   689 endpoints and routes again after each move.
 - Clock skew across the hierarchy 121.5 ps flat at SS (limit 100 ps; layout-8).
