@@ -73,15 +73,21 @@ hold_round 2 25.0
 # ----------------------------------------------------------------------------
 
 # Hold cells that legalization pushed away from their loads in the full
-# codec channel cost the fill paths up to 400 ps of setup. Slew and setup
-# are repaired once on the routed parasitics read back the same way, and a
+# codec channel cost the fill paths up to 400 ps of setup. Setup is
+# repaired once on the routed parasitics read back the same way, and a
 # last hold round follows without moves.
 set files [read_back_routed]
 global_route -start_incremental -allow_congestion
 
-# Slew and load with a margin, because extraction after the detailed route
-# found x1 port registers and gates on 85 to 100 um wires up to 577 ps
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and load are not repaired here. A repair with a 20% margin at this
+# point (runs layout-9 to layout-11) inserted 259 buffers and resized 127
+# cells in run layout-11, whose detailed route then left 66,730 markers
+# after its first pass and 28,507 after its second (8,598 of them in the
+# row channel). Without it, on the same placement, the route of run
+# layout-12 left 44,763 and 13,831 (1,672 in the row channel). The global
+# route then reads 435 pins over the slew limit and 4 over the load limit
+# at SS, mostly x1 port registers and placement buffers on the host data;
+# no later stage of the top repairs them yet.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 3 -verbose
 repair_hold
 if {[catch {detailed_placement} message]} {
