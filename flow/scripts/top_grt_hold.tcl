@@ -82,12 +82,13 @@ global_route -start_incremental -allow_congestion
 # Slew and load are not repaired here. A repair with a 20% margin at this
 # point (runs layout-9 to layout-11) inserted 259 buffers and resized 127
 # cells in run layout-11, whose detailed route then left 66,730 markers
-# after its first pass and 28,507 after its second (8,598 of them in the
-# row channel). Without it, on the same placement, the route of run
-# layout-12 left 44,763 and 13,831 (1,672 in the row channel). The global
-# route then reads 435 pins over the slew limit and 4 over the load limit
-# at SS, mostly x1 port registers and placement buffers on the host data;
-# no later stage of the top repairs them yet.
+# after its first pass and 32,035 after its second (8,598 of the 28,507 in
+# its report in the row channel). Without it, on the same placement, the
+# route of run layout-12 left 44,763 and 13,831 (1,672 in the row channel),
+# and converged to one marker. The global route then reads 435 pins over
+# the slew limit and 4 over the load limit at SS, mostly x1 port registers
+# and placement buffers on the host data; no later stage of the top repairs
+# them yet.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 3 -verbose
 repair_hold
 if {[catch {detailed_placement} message]} {
