@@ -62,14 +62,16 @@ layout-11  grumium_cfc  groute     -16.8   -113     +4.4      0         none    
 layout-11  cfc_codec    final      +5.8    0        +3.0      0         173     3,662       ninth_layout.rst
 layout-11  cfc_bank     final      +5.5    0        -0.3      0         0       2,933       ninth_layout.rst
 layout-11  grumium_cfc  route      none    none     none      0         14,126  not kept    ninth_layout.rst
+layout-12  grumium_cfc  groute     -10.7   -158     +4.5      0         none    not kept    tenth_layout.rst
+layout-12  grumium_cfc  final      -117.0  -54,199  -22.5     0         1       7,588       tenth_layout.rst
 =========  ===========  =========  ======  =======  ========  ========  ======  ==========  ====================
 
 From layout-2 on, WNS and hold are taken after global routing on its
 parasitics (layout-4, the layout-5, layout-7, layout-9, layout-10 and
-layout-11 partitions' and the layout-6 and layout-8 tops' final rows: on
+layout-11 partitions' and the layout-6, layout-8 and layout-12 tops' final rows: on
 parasitics extracted after detailed routing, layout-10's and layout-11's as
 their ECO stage read them,
-the partitions' and the layout-8 top's hold at FF and the layout-6 top's
+the partitions' and the layout-8 and layout-12 tops' hold at FF and the layout-6 top's
 at SS), DRC
 counts the detailed router's markers after its last pass
 (the first pass for layout-2 and layout-3; the sixth for the layout-9 top's

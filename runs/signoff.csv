@@ -49,16 +49,16 @@ grumium_cfc,bench_idle_end_ns,12627.4
 grumium_cfc,bench_idle_start_ns,10809.4
 grumium_cfc,bench_workload_end_ns,10800.3
 grumium_cfc,bench_workload_start_ns,8065.1
-grumium_cfc,cell_area_um2,7465.63
+grumium_cfc,cell_area_um2,7587.96
 grumium_cfc,core_area_um2,118024
 grumium_cfc,die_area_um2,121340
 grumium_cfc,excepted_endpoints,344
 grumium_cfc,exceptions,18
-grumium_cfc,hold_slack_ns,-0.029968
+grumium_cfc,hold_slack_ns,-0.022502
 grumium_cfc,max_delays_ns,10.909
 grumium_cfc,period_ns,0.909
-grumium_cfc,power_mw,115.214
-grumium_cfc,setup_slack_ns,-0.093811
+grumium_cfc,power_mw,10.8425
+grumium_cfc,setup_slack_ns,-0.116985
 grumium_cfc,synth_cells,35525
 grumium_cfc,timed_endpoints,48862
-grumium_cfc,wire_length_um,1.37305e+06
+grumium_cfc,wire_length_um,1.37048e+06

@@ -10,7 +10,7 @@ compressed on its way back. The block is built in ASAP7 as a top level
 four times) and the codec (`cfc_codec`), at a core clock of 1.10 GHz, with
 1.15 GHz planned by timing ECO.
 
-![Top level after detailed routing, run layout-8](runs/images/grumium_cfc_final_8.png)
+![Top level after detailed routing, run layout-12](runs/images/grumium_cfc_final_12.png)
 
 The design is **not signed off**. The RTL is frozen, with the outlines given
 below. Since the freeze the top's RTL links the partitions' scan chains
@@ -20,15 +20,18 @@ running; synthesis gives the same netlists. Both partitions are signed off
 in run layout-11 (`runs/ninth_layout.rst`), each rebuilt from its ECO stage
 with the flow of commit 6da315c: the bank is **SIGNOFF PASS** (27 passed;
 setup +5.3 ps, hold +0.25 ps) and the codec is **SIGNOFF PASS** (27 passed;
-setup +5.9 ps, hold +3.0 ps). The top's final database, GDS and whole
-sign-off run (SIGNOFF OPEN on routing, drc, lvs, slack, clocks, electrical
-and levels) are still those of run layout-8 (`runs/sixth_layout.rst`, flow
-of commit 636fe6f, on the layout-7 partitions). Rebuilt in layout-11 on the
-partitions' views of commit 873a414, the top reached global routing with no
-overflow (-16.8 ps, hold +4.4 ps), but its detailed route does not converge
-(66,730 and 32,035 markers after two passes, 14,126 after four in a
-scratch route; layout-8's had 12,140 and 1,141) and was stopped, so `make`
-rebuilds the top from its tree on.
+setup +5.9 ps, hold +3.0 ps). The top was rebuilt on them in run layout-12
+(`runs/tenth_layout.rst`, flow of commit 0ef9ca2): with the global-route
+stage's slew repair taken out, its detailed route converged again (one
+marker left, against u_bank3's abstract; 44,763 after the first pass where
+layout-11's had 66,730), and its whole sign-off run is **SIGNOFF FAIL**
+(24 passed, drc and lvs among them): open on slack (setup -117.0 ps at SS, hold -22.5 ps at FF),
+electrical (1,055 pins over the slew limit at SS, since no top stage now
+repairs slew), clocks (clock pin slew 77.2 ps at TT on 28 pins) and
+routing (that one marker), and failed on levels, because the partitions'
+passing runs had judged their GDS in a second build folder (the same
+files, copied); run again in place, both partitions are SIGNOFF PASS and
+the top's levels, power and ir checks pass (a partial run).
 
 | Level | Die (W x H, um) | Core (W x H, um) |
 |---|---|---|
@@ -44,15 +47,15 @@ bench check on this revision, the placed figures from run place-5
 (`runs/second_placement.rst`), the partitions' layout figures from run
 layout-11 (`runs/ninth_layout.rst`; both with the flow of commit 6da315c)
 and the top's
-final figures from run layout-8 (`runs/sixth_layout.rst`, flow of commit
-636fe6f, on the layout-7 partitions).
+final figures from run layout-12 (`runs/tenth_layout.rst`, flow of commit
+0ef9ca2, on the layout-11 partitions).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, base, placed WNS at SS with OCV | 0.909 ns | bank +23.1 ps, codec +76.6 ps, top +21.5 ps | place-5 |
-| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +5.3 ps (hold +0.25 ps, all modes and corners), codec +5.9 ps (hold +3.0 ps); top -93.8 ps (hold -8.1 ps SS, -30.0 ps FF; -16.8 ps at global routing in layout-11); flat across the levels -110.1 ps (hold -8.1 ps SS, -30.0 ps FF) | layout-11, layout-8 |
-| Clock skew across the hierarchy | 100 ps | 121.5 ps at SS, 97.2 ps at TT, 81.5 ps at FF, flat on the final netlists (own check) | layout-8 |
-| Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows (own layout check on the final top) | layout-8 |
+| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +5.3 ps (hold +0.25 ps, all modes and corners), codec +5.9 ps (hold +3.0 ps); top -117.0 ps (hold -1.9 ps SS, -22.5 ps FF; -10.7 ps at global routing); flat across the levels -125.8 ps (hold -1.9 ps SS, -22.5 ps FF) | layout-11, layout-12 |
+| Clock skew across the hierarchy | 100 ps | 145.9 ps at SS, 124.6 ps at TT, 114.1 ps at FF, flat on the final netlists (own check) | layout-12 |
+| Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows (own layout check on the final top) | layout-12 |
 | Tag path at 869.6 ps (placed, ideal clocks) | 490 ps of logic | slack +337 ps | place-5, `make bank-paths` |
 | Stream-pointer paths at 869.6 ps | 650 ps each | slack +331 ps and +412 ps | place-5, `make codec-paths` |
 | Hit throughput per port | 100% | 100% | bench test=workload |
@@ -60,12 +63,12 @@ final figures from run layout-8 (`runs/sixth_layout.rst`, flow of commit
 | Fill latency, staged frame to first bank write | 11 cycles | 9 cycles | bench test=workload |
 | Fill cycles per frame | 16/LANES, LANES 4 to 8 | 2 (LANES = 8) | bench test=workload |
 | Utilization, bank / codec | 52% / 54% | 52.91% / 54.65% final | layout-11 |
-| SLVT share | 25% | bank 6.67%, codec 3.94% (layout-11), top 11.43% (layout-8) final (own layout check) | layout-11, layout-8 |
-| Clock pin slew at TT | 60 ps | met at both partitions (sign-off clocks); top 123.8 ps on 43 of 9,723 pins | layout-11, layout-8 |
-| Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 22,026, codec 26,701 (layout-11), top 45,824 (layout-8) final | layout-11, layout-8 |
+| SLVT share | 25% | bank 6.67%, codec 3.94% (layout-11), top 11.30% (layout-12) final (own layout check) | layout-11, layout-12 |
+| Clock pin slew at TT | 60 ps | met at both partitions (sign-off clocks); top 77.2 ps on 28 of 9,723 pins | layout-11, layout-12 |
+| Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 22,026, codec 26,701 (layout-11), top 45,946 (layout-12) final | layout-11, layout-12 |
 | Line and branch coverage | 90% each | top 98.8% / 98.8%, bank 99.2% / 99.2%, codec 100% / 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 at the top; passed at each partition | sign-off mutants |
-| Idle power, summed IR drop | 14%, 2.5% | 13.92%, 1.503% on VDD and 1.327% on VSS (own checks) | layout-8 |
+| Idle power, summed IR drop | 14%, 2.5% | 14.16%, over the limit (own check; layout-8: 13.92%); summed drop 1.504% on VDD and 1.328% on VSS (own check, over the top's partial run of levels, power and ir) | layout-12 |
 | APB clock, ECO to 1.15 GHz | specification | not measured yet | none |
 
 ## Status
@@ -214,7 +217,7 @@ Closed in run layout-10 (`runs/eighth_layout.rst`):
 - The codec's slew passes (layout-9: 374 ps on 69 pins), and its own scan
   (8 of 8 chains) and layout checks pass.
 
-Closed in this revision, run layout-11 (`runs/ninth_layout.rst`):
+Closed in run layout-11 (`runs/ninth_layout.rst`):
 
 - Both partitions are signed off with the flow of commit 6da315c: the bank
   SIGNOFF PASS (27 passed; setup +5.3 ps, hold +0.25 ps) and the codec
@@ -230,37 +233,58 @@ Closed in this revision, run layout-11 (`runs/ninth_layout.rst`):
   hold cells in place of 5,729, setup -16.8 ps in place of -19.6 ps, and one
   10 um bin of 2,500 cell pins or more in place of six.
 
+Closed in this revision, run layout-12 (`runs/tenth_layout.rst`):
+
+- The top's detailed route converges again, on the signed-off partitions:
+  44,763, 13,831, 12,373 and 1,411 markers after its first four passes
+  (layout-11: 66,730, 32,035, 28,739 and 14,126), and one after 64 passes,
+  in 136 minutes on 8 threads. The cause was the global-route stage's slew
+  and load repair (added in layout-9), whose buffers and resized cells are
+  routed incrementally: from the same tree and global route, the route
+  without it left 1,672 markers in the row channel after its second pass,
+  where layout-11's left 8,598. The repair is out of that stage.
+- The top's whole sign-off run on its final database (SIGNOFF FAIL on
+  levels, above): drc and lvs now pass (layout-8: 2 drc markers, 6 shorts),
+  and so does port-register skew (layout-8: 68.4 ps on 5 registers). The
+  top's own scan (every chain) and layout checks pass.
+
 Open, with figures in `signoff/pending`:
 
-- The top on the signed-off partitions: its detailed route, final database,
-  GDS and sign-off. Until then the top's figures are layout-8's.
-- The top's detailed route does not converge: in layout-11, 66,730 and
-  32,035 markers after two passes and 14,126 after four (layout-8: 40,301,
-  12,140, 11,349 and 1,141; layout-9: 60,943, 26,376, 23,341 and 9,945).
-  The larger hold cells did not lower the first passes. The markers
-  crowd in the row channel between the bank rows and where it meets the
-  west region (x 40 to 60 um, y 100 to 120 um: 4,725 of them) and the codec
-  column, on the fill, write-data and response buses; the cell density
-  there is layout-8's. The global-route stage's slew repair, which put 40
-  long-wire buffers into that mouth (layout-8: 11), is the first suspect;
-  not yet tested.
-- The top's route left 20 markers in layout-8, 7 of them shorts, at u_bank3's
-  north-west corner where its pins meet the channel registers' inverters
-  (x 233 um) and in the west region, so its routing, drc and lvs fail.
-- Top timing (layout-8, sign-off): setup -93.8 ps at SS, hold -30.0 ps at
-  FF on the index SRAM's write data; electrical slew up to 577 ps on 883
-  pins; clock pin slew 123.8 ps at TT on 43 pins. At layout-11's global
-  routing setup read -16.8 ps and hold +4.4 ps at FF.
+- Top slew and load: with the global-route stage's repair out, no top stage
+  repairs them, and sign-off reads 1,055 pins over the slew limit at SS
+  (worst 576 ps, placement buffers and x1 port registers on the host write
+  data) and 11 drivers over the load limit. A repair in the tree stage with
+  a 30% slew margin (1,284 buffers) left 55 pins over at global routing in
+  a scratch run, not routed; a repair on the routed database needs the ECO
+  stage, which the partitions share.
+- Top timing (layout-12, sign-off): setup -117.0 ps at SS on 1,735
+  endpoints, from u_port0.head_valid (the west port's select of its write
+  data onto every bank) into u_chan_bank3_req.data_out, and from u_bank1's
+  response into u_port0.slot_data (-102.0 ps); output setup -39.1 ps
+  (host0_req_ready); hold -22.5 ps at FF on 102 endpoints, the index SRAM's
+  write data from u_miss, -7.4 ps at TT, -1.9 ps at SS. The global route
+  read -10.7 ps. The top's ECO round, tried once on this database, read
+  -11.7 ps on its estimate, but its route stopped on DRT-1231 and its retry
+  had 9,898 markers halfway through its first pass; it was stopped, and the
+  top runs no round by default.
+- The top's route leaves one marker, an M2 spacing between breq_wdata[787]
+  and u_bank3's abstract at x 233.7 um, which sign-off's routing check
+  reports.
+- Top clock pin slew 77.2 ps at TT on 28 of 9,723 pins (limit 60 ps).
 - The codec's ECO route ends with 173 router markers (M1 and M2 spacing on
   its west half, kept through all 64 passes), which sign-off's drc and lvs
   do not find; the bank's round, which swaps no clock cells, ends clean.
   Not traced.
 - The codec's global-route stage takes 109 minutes; its hold repair finds
   689 endpoints and routes again after each move.
-- Clock skew across the hierarchy 121.5 ps flat at SS (limit 100 ps; layout-8).
-- Own flat timing on the final databases of layout-8 fails at every corner
-  (setup -110.1 ps and skew 121.5 ps at SS), and in shift mode OpenSTA
-  gives 28,974 clock pins behind clock gates no arrival.
+- Clock skew across the hierarchy 145.9 ps flat at SS (limit 100 ps;
+  layout-12).
+- Idle power 14.16% of the workload's on the final netlists of layout-12
+  (limit 14%; own check; layout-8: 13.92%).
+- Own flat timing on the final databases of layout-12 fails at every corner
+  (setup -125.8 ps, hold -1.9 ps and skew 145.9 ps at SS; hold -22.5 ps and
+  skew 114.1 ps at FF), and in shift mode OpenSTA gives 28,974 clock pins
+  behind clock gates no arrival.
 - Frame-store slots are never freed (a stated capacity limit with SLOT_WAIT).
 - Mutants that no test catches, each because it changes no output that the
   specification defines: at the top the APB settle count after an APB reset,
