@@ -187,8 +187,10 @@ routing     open    1 marker: M2 spacing, breq_wdata[787] and u_bank3 at
                     (233.706, 83.655) um
 levels      fail    "no run of its own has judged this GDS" for cfc_bank and
                     cfc_codec (below)
-drc         pass    3 of 3 items (layout-8: M4.S.2, 2 markers)
-lvs         pass    7 of 7 items (layout-8: 6 shorts)
+drc         pass    3 of 3 items on 247 of the die's 1,232 windows, which
+                    sign-off draws (layout-8: M4.S.2, 2 markers)
+lvs         pass    7 of 7 items, metal and vias traced to the cells' pins
+                    (layout-8: 6 shorts)
 others      pass    lock, placement, size, grid, bench, structure, crossings,
                     equiv, design, macros, coverage, parasitics, corners,
                     gatesim, power, ir, mutants, exceptions, constrained, sdc,
@@ -225,10 +227,11 @@ TT        +48.2            -7.5           124.6
 FF        +70.2            -22.5          114.1
 ========  ===============  =============  ==========
 
-Flat, the worst setup path crosses a partition's edge, from u_bank0's
-response valid into u_port1.slot_data (-49.9 ps among the paths that start
-in u_bank0). In shift mode OpenSTA gives the 28,974 clock pins behind clock
-gates no arrival, as before.
+Flat, the paths that start inside u_bank0 miss by up to 49.9 ps (its
+response valid into u_port1.slot_data), which the top's own run times
+through the bank's view. In shift mode OpenSTA gives the 28,974 clock pins
+behind clock gates no arrival, as before.
+
 The idle-power check fails: idle standard-cell power is 7.868 mW against
 55.549 mW in the workload, 14.16% (at most 14%; layout-8: 13.92%). The
 summed drop check, read over the partitions' runs and the top's levels,
