@@ -38,7 +38,7 @@ $(eval $(call content,$(TOP_DIR)/inputs/5_3_grt,$(FLOW_SCRIPTS) flow/scripts/top
   flow/grumium_cfc/grt_layers.tcl $(TOP_LAYOUT_SETTINGS)))
 $(eval $(call content,$(TOP_DIR)/inputs/5_4_route,$(FLOW_SCRIPTS) flow/scripts/route.tcl $(TOP_LAYOUT_SETTINGS)))
 $(eval $(call content,$(TOP_DIR)/inputs/5_5_eco,$(FLOW_SCRIPTS) flow/scripts/eco.tcl flow/scripts/extract.tcl flow/scripts/hold.tcl flow/scripts/port_clock.tcl \
-  $(TOP_LAYOUT_SETTINGS) constraints/grumium_cfc_func.sdc))
+  flow/scripts/top_repair.tcl flow/grumium_cfc/grt_layers.tcl flow/grumium_cfc/rules.mk $(TOP_LAYOUT_SETTINGS) constraints/grumium_cfc_func.sdc))
 $(eval $(call content,$(TOP_DIR)/inputs/6_final,$(FLOW_SCRIPTS) flow/scripts/final.tcl flow/scripts/top_final.tcl))
 $(eval $(call content,$(TOP_DIR)/inputs/6_timing,$(FLOW_SCRIPTS) flow/scripts/corner.tcl flow/scripts/top_corner.tcl \
   constraints/grumium_cfc_func.sdc))
@@ -78,10 +78,38 @@ $(TOP_DIR)/5_4_route.odb: $(TOP_DIR)/5_3_grt.odb $(TOP_DIR)/inputs/5_4_route
 # Final database, timing, GDS
 # ----------------------------------------------------------------------------
 
-# Routed figures on extracted parasitics; repair rounds only as ECO_ROUNDS asks
-$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_route.odb $(TOP_DIR)/inputs/5_5_eco $(TOP_VIEWS)
+# Routed figures on extracted parasitics: the ECO stage without a round.
+# With TOP_REPAIR = 1 the top's repair round follows (top_repair.tcl): clock
+# leaf nets split where a sink's slew reads over CLOCK_SPLIT_SLEW_PS at SS,
+# setup repaired to TOP_SETUP_MARGIN_PS, hold, and the touched nets routed
+# again; TOP_SLEW_REPAIR = 1 adds slew and load repair with the margins
+# below. Neither route converged: with slew repair (run layout-13, 577
+# buffers) it stood at 23,105 markers after five passes and was stopped;
+# without it (run layout-14, 785 cells new or resized) it ended its 64
+# passes at 6,979, 77% of them in the west region, with nets left open.
+# The round is therefore off by default. The settings are among the stage's
+# inputs, so a change to any of them, on make's command line too, reruns it.
+TOP_REPAIR             ?= 0
+TOP_SLEW_REPAIR        ?= 0
+TOP_SETUP_MARGIN_PS    ?= 5
+CLOCK_SPLIT_SLEW_PS    ?= 62
+REPAIR_SLEW_MARGIN_PCT ?= 15
+REPAIR_CAP_MARGIN_PCT  ?= 15
+TOP_REPAIR_SETTINGS := TOP_SLEW_REPAIR=$(TOP_SLEW_REPAIR) ECO_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS) \
+  CLOCK_SPLIT_SLEW_PS=$(CLOCK_SPLIT_SLEW_PS) REPAIR_SLEW_MARGIN_PCT=$(REPAIR_SLEW_MARGIN_PCT) \
+  REPAIR_CAP_MARGIN_PCT=$(REPAIR_CAP_MARGIN_PCT)
+$(TOP_DIR)/inputs/5_5_eco_settings: FORCE
+	@mkdir -p $(dir $@); echo "TOP_REPAIR=$(TOP_REPAIR) $(TOP_REPAIR_SETTINGS)" > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_DIR)/5_5_eco.odb: $(TOP_DIR)/5_4_route.odb $(TOP_DIR)/inputs/5_5_eco $(TOP_DIR)/inputs/5_5_eco_settings $(TOP_VIEWS)
+	rm -f $(TOP_DIR)/5_5_eco_extracted.odb
 	$(call timed,grumium_cfc,5_5_eco) $(orfs_top) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_ROUNDS=0
+	if [ "$(TOP_REPAIR)" = 1 ]; then \
+	  mv $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/5_5_eco_extracted.odb && \
+	  $(call timed,grumium_cfc,5_5_repair) $(orfs_top) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/top_repair.tcl RUN_LOG_NAME_STEM=5_5_repair $(TOP_REPAIR_SETTINGS); fi
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_5_eco.odb $(TOP_DIR)/inputs/6_final
 	$(call timed,grumium_cfc,6_final) $(orfs_top) run \
