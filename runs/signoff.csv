@@ -57,7 +57,7 @@ grumium_cfc,exceptions,18
 grumium_cfc,hold_slack_ns,-0.022502
 grumium_cfc,max_delays_ns,10.909
 grumium_cfc,period_ns,0.909
-grumium_cfc,power_mw,10.8425
+grumium_cfc,power_mw,115.394
 grumium_cfc,setup_slack_ns,-0.116985
 grumium_cfc,synth_cells,35525
 grumium_cfc,timed_endpoints,48862

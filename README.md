@@ -24,14 +24,15 @@ setup +5.9 ps, hold +3.0 ps). The top was rebuilt on them in run layout-12
 (`runs/tenth_layout.rst`, flow of commit 0ef9ca2): with the global-route
 stage's slew repair taken out, its detailed route converged again (one
 marker left, against u_bank3's abstract; 44,763 after the first pass where
-layout-11's had 66,730), and its whole sign-off run is **SIGNOFF FAIL**
-(24 passed, drc and lvs among them): open on slack (setup -117.0 ps at SS, hold -22.5 ps at FF),
-electrical (1,055 pins over the slew limit at SS, since no top stage now
-repairs slew), clocks (clock pin slew 77.2 ps at TT on 28 pins) and
-routing (that one marker), and failed on levels, because the partitions'
-passing runs had judged their GDS in a second build folder (the same
-files, copied); run again in place, both partitions are SIGNOFF PASS and
-the top's levels, power and ir checks pass (a partial run).
+layout-11's had 66,730). Its whole sign-off run, repeated on the same
+database with the partitions' passing runs in the same build folder
+(`runs/eleventh_layout.rst`), is **SIGNOFF OPEN** (25 passed, drc, lvs,
+levels, power and ir among them): open on slack (setup -117.0 ps at SS,
+hold -22.5 ps at FF), electrical (1,055 pins over the slew limit at SS,
+since no top stage repairs slew), clocks (clock pin slew 77.2 ps at TT on
+28 pins) and routing (that one marker). A repair round on the routed top
+(runs layout-13 and layout-14) reached +5.1 ps of setup on its estimate,
+but neither of its routes converged, so the flow runs none by default.
 
 | Level | Die (W x H, um) | Core (W x H, um) |
 |---|---|---|
@@ -68,7 +69,7 @@ final figures from run layout-12 (`runs/tenth_layout.rst`, flow of commit
 | Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 22,026, codec 26,701 (layout-11), top 45,946 (layout-12) final | layout-11, layout-12 |
 | Line and branch coverage | 90% each | top 98.8% / 98.8%, bank 99.2% / 99.2%, codec 100% / 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 at the top; passed at each partition | sign-off mutants |
-| Idle power, summed IR drop | 14%, 2.5% | 14.16%, over the limit (own check; layout-8: 13.92%); summed drop 1.504% on VDD and 1.328% on VSS (own check, over the top's partial run of levels, power and ir) | layout-12 |
+| Idle power, summed IR drop | 14%, 2.5% | 14.16%, over the limit (own check; layout-8: 13.92%); summed drop 1.504% on VDD and 1.328% on VSS (own check, over the top's whole run in place) | layout-12 |
 | APB clock, ECO to 1.15 GHz | specification | not measured yet | none |
 
 ## Status
@@ -233,7 +234,7 @@ Closed in run layout-11 (`runs/ninth_layout.rst`):
   hold cells in place of 5,729, setup -16.8 ps in place of -19.6 ps, and one
   10 um bin of 2,500 cell pins or more in place of six.
 
-Closed in this revision, run layout-12 (`runs/tenth_layout.rst`):
+Closed in run layout-12 (`runs/tenth_layout.rst`):
 
 - The top's detailed route converges again, on the signed-off partitions:
   44,763, 13,831, 12,373 and 1,411 markers after its first four passes
@@ -244,33 +245,67 @@ Closed in this revision, run layout-12 (`runs/tenth_layout.rst`):
   without it left 1,672 markers in the row channel after its second pass,
   where layout-11's left 8,598. The repair is out of that stage.
 - The top's whole sign-off run on its final database (SIGNOFF FAIL on
-  levels, above): drc and lvs now pass (layout-8: 2 drc markers, 6 shorts),
-  and so does port-register skew (layout-8: 68.4 ps on 5 registers). The
-  top's own scan (every chain) and layout checks pass.
+  levels, since the partitions' runs had been made in a second build
+  folder): drc and lvs now pass (layout-8: 2 drc markers, 6 shorts), and so
+  does port-register skew (layout-8: 68.4 ps on 5 registers). The top's own
+  scan (every chain) and layout checks pass.
+
+Closed in this revision, runs layout-13 and layout-14
+(`runs/eleventh_layout.rst`):
+
+- The top's whole sign-off run, repeated with `--record` on the layout-12
+  database with the partitions' passing runs in the same build folder:
+  SIGNOFF OPEN, 25 passed; levels, power (115.39 mW with the partitions)
+  and ir (1.25% on VDD, 1.075% on VSS) pass in a whole run, and the own
+  summed-drop check over it passes at 1.504% and 1.328%.
+- The top has a repair round on its routed database (`TOP_REPAIR=1`,
+  `flow/scripts/top_repair.tcl`), off by default since its route did not
+  converge: it splits clock leaf nets with a sink over 62 ps at SS (29
+  nets), takes the wires off the nets that the route left a marker on,
+  repairs slew and load where `TOP_SLEW_REPAIR=1` asks for it, then setup
+  and hold as the partitions' round does. With slew repair (layout-13: 577
+  buffers, 1,512 cells new or resized) the route stood at 23,105 markers
+  after five passes and was stopped; without it (layout-14: +5.1 ps setup
+  and +0.05 ps hold on the estimate, 785 cells) it ended its 64 passes at
+  6,979 markers, 77% of them in the west region, with nets left open.
 
 Open, with figures in `signoff/pending`:
 
-- Top slew and load: with the global-route stage's repair out, no top stage
-  repairs them, and sign-off reads 1,055 pins over the slew limit at SS
-  (worst 576 ps, placement buffers and x1 port registers on the host write
-  data) and 11 drivers over the load limit. A repair in the tree stage with
-  a 30% slew margin (1,284 buffers) left 55 pins over at global routing in
-  a scratch run, not routed; a repair on the routed database needs the ECO
-  stage, which the partitions share.
+- The west region (ports and crossbar, 40 um wide) has no room left for a
+  repair on the routed top: 77% of the layout-14 round's markers lay
+  there, and layout-12's own route had most of its markers there after the
+  second pass (8,471 of 13,831). Slew, setup and hold repair at the top
+  need a wider west region or a lower placement density in it, that is,
+  the top again from its floorplan.
+- Top slew and load: no top stage repairs them, and sign-off reads 1,055
+  pins over the slew limit at SS (worst 576 ps, placement buffers and x1
+  port registers on the host write data) and 11 drivers over the load
+  limit; host0_rsp_valid meets logic with no buffer. The repair stalled the
+  detailed route wherever it was tried: in the global-route stage
+  (layout-11) and on the routed top (layout-13, 577 buffers, most where the
+  west region and the row channel are already the most crowded). A repair
+  in the tree stage with a 30% slew margin (1,284 buffers) left 55 pins
+  over at global routing in a scratch run, not routed.
 - Top timing (layout-12, sign-off): setup -117.0 ps at SS on 1,735
   endpoints, from u_port0.head_valid (the west port's select of its write
   data onto every bank) into u_chan_bank3_req.data_out, and from u_bank1's
   response into u_port0.slot_data (-102.0 ps); output setup -39.1 ps
   (host0_req_ready); hold -22.5 ps at FF on 102 endpoints, the index SRAM's
-  write data from u_miss, -7.4 ps at TT, -1.9 ps at SS. The global route
-  read -10.7 ps. The top's ECO round, tried once on this database, read
-  -11.7 ps on its estimate, but its route stopped on DRT-1231 and its retry
-  had 9,898 markers halfway through its first pass; it was stopped, and the
-  top runs no round by default.
+  write data from u_miss, -7.4 ps at TT, -1.9 ps at SS. The repair round
+  without slew repair (layout-14) read +5.1 ps and +0.05 ps on its
+  estimate, but its route ended at 6,979 markers.
+- Both repair-round routes, and the round tried on layout-12, stopped on
+  DRT-1231 (no access point) on the SE pins of u_port0.slot_data[506] and
+  u_chan_bank0_vict.data_out[170] 60% into their first pass; the retry in
+  the same session took those nets' wires off and resumed from the stopped
+  pass's markers (6,979 in layout-14). Whether a retry in a new session,
+  or those nets rerouted before the route, converges is not known.
 - The top's route leaves one marker, an M2 spacing between breq_wdata[787]
   and u_bank3's abstract at x 233.7 um, which sign-off's routing check
   reports.
-- Top clock pin slew 77.2 ps at TT on 28 of 9,723 pins (limit 60 ps).
+- Top clock pin slew 77.2 ps at TT on 28 of 9,723 pins (limit 60 ps), on
+  leaf nets whose wire sets the slew; the repair round's leaf splits were
+  not carried through a converged route.
 - The codec's ECO route ends with 173 router markers (M1 and M2 spacing on
   its west half, kept through all 64 passes), which sign-off's drc and lvs
   do not find; the bank's round, which swaps no clock cells, ends clean.
@@ -278,7 +313,9 @@ Open, with figures in `signoff/pending`:
 - The codec's global-route stage takes 109 minutes; its hold repair finds
   689 endpoints and routes again after each move.
 - Clock skew across the hierarchy 145.9 ps flat at SS (limit 100 ps;
-  layout-12).
+  layout-12). Routed, u_bank2's clock pin arrives about 60 ps before the
+  other banks' (350.3 against 410 to 415 ps at SS) and the codec's 33 ps
+  before, where the tree had balanced them within 13 ps on its estimates.
 - Idle power 14.16% of the workload's on the final netlists of layout-12
   (limit 14%; own check; layout-8: 13.92%).
 - Own flat timing on the final databases of layout-12 fails at every corner
@@ -312,7 +349,7 @@ for the protocol models (Debian package, installed by hand for `make model`).
 | `make bank-paths`, `codec-paths` | the budgeted paths at 869.6 ps on the placed database |
 | `make bank-layout`, `codec-layout` | a partition from placement to GDS and views: `-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds`, `-abstract` (`ECO_ROUNDS=N` sets the ECO stage's repair rounds, each of which routes again the nets on new or resized cells; one at each partition by default) |
 | `make check-gds-fails` | the GDS via check on the bank's GDS with its vias taken out, which must fail |
-| `make top-layout` | the top from placement to GDS: `top-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds` (the routed partitions' views by default; `TOP_ROUTE_ITERATIONS=N` caps the detailed route, 10 in run layout-8) |
+| `make top-layout` | the top from placement to GDS: `top-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds` (the routed partitions' views by default; `TOP_ROUTE_ITERATIONS=N` caps the detailed route, 10 in run layout-8; `TOP_REPAIR=1` adds the repair round to `top-eco`, and `TOP_SLEW_REPAIR=1` slew and load repair to it) |
 | `make signoff` | every level to GDS, then the sign-off command at each level and the own checks |
 | `make own-checks`, `own-checks-fail` | the project's own checks on the final databases (`OWN_STAGE=placed` for placed ones), and each on its damaged input |
 
