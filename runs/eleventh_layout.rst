@@ -204,7 +204,11 @@ layout-12's in ``runs/signoff.csv`` (power now 115.39 mW with the partitions, in
 
 - The west region. Both rounds' markers sat where the port registers and
   the crossbar stand (77% of layout-14's), as layout-12's own route did
-  after its second pass. A repair of slack, slew or hold on the routed top
+  after its second pass. On the layout-12 final database the region (x 2.2
+  to 42.2 um over the core's height) holds 19,524 of the top's 45,946
+  cells, 3,476 um2 of cell area in its 8,618 um2 (40.3%, fill and taps
+  left out), where the row channel's first 18 um east of it hold 5,052
+  cells at 21.5%. A repair of slack, slew or hold on the routed top
   needs room there: a wider west region or a lower placement density in
   it, which means the top from its floorplan again.
 - Slew and load at the top: no stage after the tree repairs them (1,055
