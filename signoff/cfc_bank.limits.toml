@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling at twice the planned 19,000 cells
-cells = 38000
+# Planned size
+cells = 19000
 
 [limits]
 # Share of the 2.5% static drop per rail left inside the partition
@@ -31,3 +31,20 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# Bank die of 168.048 x 101.520 um
+[[goal]]
+figure = "die_width_um"
+max    = 168.048
+
+[[goal]]
+figure = "die_height_um"
+max    = 101.520
+
+[[goal]]
+figure = "die_area_um2"
+max    = 17060.23

@@ -3,8 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling at twice the planned 22,000 cells
-cells = 44000
+# Planned size at eight lanes
+cells = 22000
 
 [limits]
 # Share of the 2.5% static drop per rail left inside the partition
@@ -30,3 +30,20 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# Codec die of 87.696 x 215.040 um
+[[goal]]
+figure = "die_width_um"
+max    = 87.696
+
+[[goal]]
+figure = "die_height_um"
+max    = 215.040
+
+[[goal]]
+figure = "die_area_um2"
+max    = 18858.15

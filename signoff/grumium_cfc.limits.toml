@@ -3,8 +3,10 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling at twice the top's own planned 12,000 cells
-cells = 24000
+# The top's own planned size, as counted at its first synthesis: the
+# response slots and the channel registers of every partition bundle
+# were not in the first estimate of 12,000 cells
+cells = 35000
 
 [limits]
 # Share of the 2.5% static drop per rail left to the top grid
@@ -114,3 +116,20 @@ max    = 11
 [[goal]]
 figure = "bench_fill_cycles_per_frame"
 max    = 4
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------
+
+# Top die of 552.096 x 219.780 um
+[[goal]]
+figure = "die_width_um"
+max    = 552.096
+
+[[goal]]
+figure = "die_height_um"
+max    = 219.780
+
+[[goal]]
+figure = "die_area_um2"
+max    = 121339.66
