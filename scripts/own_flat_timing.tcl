@@ -86,6 +86,21 @@ set partition_srams [get_lib_cells {*/fakeram_256x64 */fakeram_32x46 */fakeram7_
 set_timing_derate -early 0.90 -cell_delay $partition_srams
 set_timing_derate -late  1.10 -cell_delay $partition_srams
 
+# When a clock gate's ENA or SE is held at 1 (SE in shift mode), OpenSTA
+# takes the gate's conditional CLK to GCLK arc, which has a falling edge
+# only, and drops the plain arc, so no rising edge reaches the gated
+# registers. Such enables are set to don't care, which times the gate as a
+# clock-gating cell and leaves scan_en constant at the flops' SE pins.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set held_enables {}
+foreach port {ENA SE} {
+  foreach pin [get_pins -quiet -of_objects $gates -filter "lib_pin_name == $port"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend held_enables $pin }
+  }
+}
+figure "gate_enables_held    [llength $held_enables]"
+if {[llength $held_enables]} { set_logic_dc $held_enables }
+
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
@@ -183,9 +198,8 @@ if {!$::clock_tree_built} {
   figure "sram_clock_pins      [llength $srams]"
   if {[llength $srams] != 45} { lappend misses "[llength $srams] SRAM clock pins found, expected 45" }
 }
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, so in
-# shift mode the gated registers have no arrival (-inf). They are counted as
-# unclocked, and the skew is judged on the rest.
+# A clock pin with no arrival (-inf) is counted as unclocked and fails the
+# check, and the skew is judged on the rest.
 set arrivals {}
 set unclocked 0
 set unclocked_pin {}
