@@ -143,3 +143,12 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TOP_DIR)/inputs/6_gds $(TOP_PAR
 	cp $(TOP_DIR)/orfs/results/asap7/grumium_cfc/base/6_final.gds $@
 	python3 flow/scripts/gds_vias.py $@ > $(TOP_DIR)/reports/6_final_gds.txt || { cat $(TOP_DIR)/reports/6_final_gds.txt; exit 1; }
 	cat $(TOP_DIR)/reports/6_final_gds.txt
+
+# ----------------------------------------------------------------------------
+# Margin at the 1.15 GHz period
+# ----------------------------------------------------------------------------
+
+# TOP_FINAL_DIR names the folder of the final database to time, and takes
+# the session's logs and reports
+TOP_FINAL_DIR ?= $(TOP_DIR)
+$(eval $(call margin_rules,top,grumium_cfc,$(TOP_FINAL_DIR),$(orfs_top)))

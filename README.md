@@ -72,6 +72,16 @@ final figures from run layout-12 (`runs/tenth_layout.rst`, flow of commit
 | Idle power, summed IR drop | 14%, 2.5% | 14.16%, over the limit (own check; layout-8: 13.92%); summed drop 1.504% on VDD and 1.328% on VSS (own check, over the top's whole run in place) | layout-12 |
 | APB clock, ECO to 1.15 GHz | specification | not measured yet | none |
 
+## Margin at 1.15 GHz
+
+`make bank-margin`, `codec-margin` and `top-margin` time each level's final database in func mode at 869.6 ps, with the port budgets scaled (run record "Margin at 869.6 ps on the final databases"; partitions of run layout-11, top of run layout-12). The ECO may touch at most 5% of a level's standard cells, and the top's failing paths hold four times that.
+
+| Level | Setup WNS / TNS at SS (ps) | Failing endpoints | Cells on failing paths | Hold WNS at FF (ps) |
+|---|---|---|---|---|
+| `cfc_bank` | -23.6 / -129.0 | 18 | 96 (0.44%) | +5.1 |
+| `cfc_codec` | -25.6 / -140.3 | 26 | 129 (0.48%) | +3.0 |
+| `grumium_cfc` | -155.2 / -144,202.6 | 3,202 | 9,312 (20.27%) | -22.5 (102 endpoints) |
+
 ## Status
 
 Closed in earlier revisions:
