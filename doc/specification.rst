@@ -36,8 +36,8 @@ behind the wrappers cfc_sram_*, cfc_clock_gate and cfc_sync.
 =======  ========================  ======================================================================
 Level    Unit                      Function
 =======  ========================  ======================================================================
-top      cfc_port (x2)             port registers, 8 response slots, responses in request order
-top      cfc_xbar                  routes by A[8:7], round-robin per bank, 8 credits per bank, bank wakes
+top      cfc_port (x2)             port registers, 8 response slots, each tied to its bank, in order
+top      cfc_xbar                  routes by A[8:7], round-robin per bank, 8 credits, registered decisions
 top      cfc_miss                  one miss at a time, index lookup, board reads, two writebacks
 top      cfc_index                 2048x39 index cache and its walks after reset and clear
 top      cfc_dram                  board read and write channels, index-table clear
@@ -185,19 +185,34 @@ core_clk edge that takes the request, and each row names what that edge loads.
 Edge  Loaded                         Logic ahead of it
 ====  =============================  ===========================================
 0     port input register            host request taken
-1     bank request channel register  route by A[8:7], round-robin, credit
+1     bank request channel register  payload select by the registered winner
 2     bank request queue             none
 3     tag SRAM read                  row address from the queue head
 4     way register                   compare against the SRAM row and held row
 5     data SRAM read                 row {set, way, A[6]}
 6     bank output register (brsp)    word select
-7     response slot of the port      route by brsp_tag
+7     response slot of the port      bank select held by the slot
 ====  =============================  ===========================================
 
 The response slots are the only top register on the return path, so rsp_valid
 rises after edge 7, and the hit latency is 7 cycles against the limit of 10
 (test=workload). In the same run each port took a read or full write hit in
-every cycle (100%). The way is registered after the compare because a netlist
+every cycle (100%).
+
+The crossbar and the slots keep every decision off the wires to the far
+banks, which run about 200 um. The crossbar registers each bank's send and
+winner one edge ahead, from the next state of the port heads (valid and bank
+after the coming edge) and of its credits and round-robin pointers, so the
+payload select and the channel register load leave registers. A slot records
+the bank of its request when the request is taken and, until its response
+arrives, loads that bank's response bus in every cycle, so brsp_valid and
+brsp_tag from a far bank reach one match per slot and not the 256 data bits
+of every slot. The slot's bank register has a clock gate of its own that
+opens with the request, because an idle port's root gate is shut when its
+first request is taken. Both changes leave the ports' behaviour unchanged,
+cycle for cycle.
+
+The way is registered after the compare because a netlist
 frozen at 1.10 GHz must reach 1.15 GHz by sizing alone (section 8.3). A write
 hit to a clean frame writes its dirty bit into the single-port tag SRAM. The
 next request then reuses the held row if it is to the same set, and otherwise

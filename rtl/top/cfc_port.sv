@@ -33,6 +33,8 @@ module cfc_port
   // Request to the crossbar
   output logic                          head_valid,
   output logic [1:0]                    head_bank,
+  output logic                          head_valid_next,
+  output logic [1:0]                    head_bank_next,
   output logic                          head_write,
   output logic [BADDR_W-1:0]            head_addr,
   output logic [DATA_W-1:0]             head_wdata,
@@ -62,12 +64,17 @@ module cfc_port
   logic [SLOT_W:0]               reserved;
   logic [SLOTS-1:0][ID_W-1:0]    slot_id;
   logic [SLOTS-1:0]              slot_write;
+  logic [SLOTS-1:0][3:0]         slot_from;
+  logic [SLOTS-1:0][3:0]         slot_from_next;
+  logic [SLOTS-1:0]              slot_wait;
+  logic                          waiting;
+  logic                          wait_clk;
 
   logic [SLOT_W-1:0]             head_ptr;
   logic [SLOTS-1:0]              slot_done;
   logic [SLOTS-1:0][DATA_W-1:0]  slot_data;
 
-  logic [3:0][SLOTS-1:0]         arrive;
+  logic [3:0][SLOTS-1:0]         match;
   logic [SLOTS-1:0]              slot_arrive;
   logic [SLOTS-1:0][DATA_W-1:0]  slot_wdata;
   logic [SLOTS-1:0]              head_onehot;
@@ -90,22 +97,24 @@ module cfc_port
   // --------------------------------------------------------------------------
 
   // The slots are the only top register between the bank pins and the host
-  // response pins. A response is written straight from brsp_* and the head
-  // slot drives rsp_* through the head select.
+  // response pins. Each slot waits on the one bank that its request went to
+  // (slot_from, one-hot) and loads that bank's response bus in every cycle
+  // until its own response comes. The data selects and load enables are
+  // then registers next to the slots, and brsp_valid and brsp_tag from the
+  // far banks reach one match per slot instead of 256 data bits per slot.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign arrive[b][s] = bank_rsp_valid[b]
-                          & (bank_rsp_tag[b][BTAG_W-1] == PORT)
-                          & (bank_rsp_tag[b][SLOT_W-1:0] == SLOT_W'(s));
+      assign match[b][s] = bank_rsp_valid[b] & (bank_rsp_tag[b] == {PORT, SLOT_W'(s)});
     end
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    assign slot_arrive[s] = arrive[0][s] | arrive[1][s] | arrive[2][s] | arrive[3][s];
-    assign slot_wdata[s]  = ({DATA_W{arrive[0][s]}} & bank_rsp_data[0])
-                          | ({DATA_W{arrive[1][s]}} & bank_rsp_data[1])
-                          | ({DATA_W{arrive[2][s]}} & bank_rsp_data[2])
-                          | ({DATA_W{arrive[3][s]}} & bank_rsp_data[3]);
+    assign slot_wait[s]   = |slot_from[s];
+    assign slot_arrive[s] = |(slot_from[s] & {match[3][s], match[2][s], match[1][s], match[0][s]});
+    assign slot_wdata[s]  = ({DATA_W{slot_from[s][0]}} & bank_rsp_data[0])
+                          | ({DATA_W{slot_from[s][1]}} & bank_rsp_data[1])
+                          | ({DATA_W{slot_from[s][2]}} & bank_rsp_data[2])
+                          | ({DATA_W{slot_from[s][3]}} & bank_rsp_data[3]);
     assign head_onehot[s] = (head_ptr == SLOT_W'(s));
     assign head_sel[s]    = head_onehot[s] & slot_done[s];
   end
@@ -154,14 +163,23 @@ module cfc_port
   assign req_ready  = ready_free | (ready_move & rsp_ready);
   assign take      = req_valid & req_ready;
 
-  always_ff @(posedge clk) begin
+  // The crossbar registers its decisions from the heads' next state
+  always_comb begin
     if (reset) begin
-      head_valid <= 1'b0;
+      head_valid_next = 1'b0;
     end else if (take) begin
-      head_valid <= 1'b1;
+      head_valid_next = 1'b1;
     end else if (head_grant) begin
-      head_valid <= 1'b0;
+      head_valid_next = 1'b0;
+    end else begin
+      head_valid_next = head_valid;
     end
+  end
+
+  assign head_bank_next = take ? req_addr[8:7] : head_bank;
+
+  always_ff @(posedge clk) begin
+    head_valid <= head_valid_next;
   end
 
   always_ff @(posedge clk) begin
@@ -197,13 +215,43 @@ module cfc_port
     end
   end
 
+  // A slot waits from its request's admission to its response. Its register
+  // has a gate of its own, because the first request can come while the
+  // port's root gate is shut.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (reset) begin
+        slot_from_next[s] = '0;
+      end else if (take && (alloc_ptr == SLOT_W'(s))) begin
+        slot_from_next[s] = 4'b0001 << req_addr[8:7];
+      end else if (slot_arrive[s]) begin
+        slot_from_next[s] = '0;
+      end else begin
+        slot_from_next[s] = slot_from[s];
+      end
+    end
+  end
+
+  assign waiting = reset | take | (|slot_wait);
+
+  cfc_clock_gate u_wait_gate (
+    .clk     (clk),
+    .enable  (waiting),
+    .scan_en (scan_en),
+    .gclk    (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    slot_from <= slot_from_next;
+  end
+
   // --------------------------------------------------------------------------
   // Response slots
   // --------------------------------------------------------------------------
 
   always_ff @(posedge gclk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_arrive[s]) begin
+      if (slot_wait[s]) begin
         slot_data[s] <= slot_wdata[s];
       end
     end

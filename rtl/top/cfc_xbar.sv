@@ -10,9 +10,11 @@ module cfc_xbar
   input  logic                          reset,
   input  logic                          scan_en,
 
-  // Port heads
+  // Port heads, now and after the coming edge
   input  logic [1:0]                    head_valid,
   input  logic [1:0][1:0]               head_bank,
+  input  logic [1:0]                    head_valid_next,
+  input  logic [1:0][1:0]               head_bank_next,
   input  logic [1:0]                    head_write,
   input  logic [1:0][BADDR_W-1:0]       head_addr,
   input  logic [1:0][DATA_W-1:0]        head_wdata,
@@ -38,10 +40,15 @@ module cfc_xbar
 
   logic                          gclk;
   logic [3:0][CREDIT_W-1:0]      credits;
+  logic [3:0][CREDIT_W-1:0]      credits_next;
   logic [3:0]                    credit_out;
   logic [3:0]                    turn;
+  logic [3:0]                    turn_next;
+  logic [3:0][1:0]               want_next;
+  logic [3:0]                    send_next;
+  logic [3:0]                    winner_next;
   logic [3:0]                    winner;
-  logic [3:0][1:0]               want;
+  logic                          decide;
 
   // --------------------------------------------------------------------------
   // Root clock gate
@@ -55,15 +62,75 @@ module cfc_xbar
   );
 
   // --------------------------------------------------------------------------
-  // Arbitration and payload per bank
+  // Decisions for the coming cycle
+  // --------------------------------------------------------------------------
+
+  // Each bank's send and winner are registered from the heads' next state,
+  // so the payload select and the channel register load leave registers
+  // and the far banks' wires carry no arbitration. The registers are ahead
+  // of the root gate, because a head can be taken while it is shut.
+  for (genvar b = 0; b < 4; b++) begin : g_next
+    assign want_next[b][0] = head_valid_next[0] & (head_bank_next[0] == 2'(b));
+    assign want_next[b][1] = head_valid_next[1] & (head_bank_next[1] == 2'(b));
+    assign credits_next[b] = credits[b] - CREDIT_W'(send_valid[b]) + CREDIT_W'(bank_credit[b]);
+    assign turn_next[b]    = send_valid[b] ? ~winner[b] : turn[b];
+    assign winner_next[b]  = (want_next[b][0] & want_next[b][1]) ? turn_next[b] : want_next[b][1];
+    assign send_next[b]    = (want_next[b][0] | want_next[b][1])
+                           & ((credits[b] != CREDIT_W'(send_valid[b])) | bank_credit[b]);
+  end
+
+  // Gated by their own enable, since they hold zeros while no head waits
+  assign decide = reset | (|head_valid_next) | (|send_valid) | (|winner);
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      if (reset) begin
+        send_valid <= '0;
+        winner     <= '0;
+      end else begin
+        send_valid <= send_next;
+        winner     <= winner_next;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // Registered decisions against those of the heads now. The check starts
+  // once reset has been high at two edges running, and a scan shift stops
+  // it until the next reset, since both leave the registers arbitrary.
+  logic [3:0][1:0] want_now;
+  logic [3:0]      winner_now;
+  logic [3:0]      send_now;
+  logic            reset_last = 1'b0;
+  logic            checking = 1'b0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_now
+    assign want_now[b][0] = head_valid[0] & (head_bank[0] == 2'(b));
+    assign want_now[b][1] = head_valid[1] & (head_bank[1] == 2'(b));
+    assign winner_now[b]  = (want_now[b][0] & want_now[b][1]) ? turn[b] : want_now[b][1];
+    assign send_now[b]    = (want_now[b][0] | want_now[b][1]) & (credits[b] != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    reset_last <= reset;
+    checking   <= ~scan_en & (checking | (reset & reset_last));
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset && !scan_en) begin
+      assert ((send_valid === send_now) && (winner === winner_now))
+        else $error("crossbar decision: registered send %b winner %b, heads give send %b winner %b",
+                    send_valid, winner, send_now, winner_now);
+    end
+  end
+`endif
+
+  // --------------------------------------------------------------------------
+  // Payload per bank
   // --------------------------------------------------------------------------
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign want[b][0]    = head_valid[0] & (head_bank[0] == 2'(b));
-    assign want[b][1]    = head_valid[1] & (head_bank[1] == 2'(b));
-    assign winner[b]     = (want[b][0] & want[b][1]) ? turn[b] : want[b][1];
     assign credit_out[b] = (credits[b] != CREDIT_W'(BANK_QUEUE));
-    assign send_valid[b] = (want[b][0] | want[b][1]) & (credits[b] != '0);
     assign send_wake[b]  = wake_bank[0][b] | wake_bank[1][b];
 
     // Payload select, one-hot on the winner
@@ -92,12 +159,8 @@ module cfc_xbar
       end
       turn <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        credits[b] <= credits[b] - CREDIT_W'(send_valid[b]) + CREDIT_W'(bank_credit[b]);
-        if (send_valid[b]) begin
-          turn[b] <= ~winner[b];
-        end
-      end
+      credits <= credits_next;
+      turn    <= turn_next;
     end
   end
 
