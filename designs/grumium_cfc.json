@@ -45,6 +45,7 @@
       "+test=slots",
       "+test=wake",
       "+test=core_reset",
+      "+test=core_reset +verilator+rand+reset+2 +verilator+seed+2",
       "+test=apb_reset",
       "+test=findings"
     ]

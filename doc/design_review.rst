@@ -105,3 +105,38 @@ C5   The held-row tag write, a variable part-select      serious   Whole-entry s
      clearing the other way of the row, so the netlist             the RTL as synthesis reads it.
      lost dirty bits while RTL simulation passed.
 ===  ==================================================  ========  ============================================  ==============================
+
+4 Review of the registered crossbar decisions
+=============================================
+
+Sign-off timing of the routed top (run layout-12) failed on two paths that
+each put a decision and a 200 um wire in one cycle: the crossbar's
+arbitration into the payload select and load of a far bank's request
+channel register (-117.0 ps at SS), and a far bank's brsp_valid and brsp_tag
+into the write select of every response slot (-102.0 ps). The change that
+registers the crossbar's decisions one edge ahead and ties each slot to the
+bank of its request (section 4 of the Grumium-CFC Specification) was
+reviewed before its RTL by working the cases below through it: credits,
+backpressure with all slots reserved, the first cycle after each reset, two
+ports on one bank, a request taken while a root gate is shut, and scan
+shift followed by a reset. The changed port and crossbar were then run
+side by side with the previous ones on equal stimulus, six seeds of 60,000
+cycles each with random resets and scan shifts, and every port output and
+bank request matched in every cycle.
+
+===  ==================================================  ========  ============================================  ==============================
+ID   Failing case                                        Severity  Fix or reason for none                        Covered by
+===  ==================================================  ========  ============================================  ==============================
+V1   A slot's bank register written at admission on      serious   The register has a clock gate of its own,     test=wake (a read and a full
+     the port's root-gated clock misses the first                  whose enable holds the take, so it is         write hit into an idle port,
+     request taken by an idle port, whose gate is shut             written while the port's root gate is shut.   from each port to each bank,
+     at that edge. The slot never takes its response,                                                            each in exactly 7 cycles),
+     and the port deadlocks.                                                                                     test=core_reset (each port's
+                                                                                                                 first request at its first
+                                                                                                                 open edge after the walks)
+V2   The crossbar's check of its registered decisions    minor     The check starts once reset has been high at  test=core_reset from a random
+     against those of the heads fires on random start              two edges running, and scan_en stops it       start (seed 2). The scan case
+     values before the first reset, and on shifted                 until the next reset.                         is not covered, because the
+     values after a scan shift until the next reset.                                                             RTL has no chains to shift
+                                                                                                                 and the netlists no check.
+===  ==================================================  ========  ============================================  ==============================

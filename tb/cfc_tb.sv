@@ -45,12 +45,19 @@ module cfc_tb;
   localparam int FILL_STAGE_CYCLES = 2;
   localparam int FILL_TAIL_CYCLES  = 4;
 
+  // Hit latency (Specification, section 4), response slots per port
+  // (Interface, section 2) and credits per bank (Specification, section 1)
+  localparam int HIT_LATENCY  = 7;
+  localparam int PORT_SLOTS   = 8;
+  localparam int BANK_CREDITS = 8;
+
   // Bench layout
   localparam int CLEAR_BEATS_USED = 512;
   localparam int PRELOAD_SLOT     = 'h30000;
   localparam int PRELOAD_STRIDE   = 'h0111;
   localparam int FILLER_TAG       = 20;
   localparam int FAR_TAG [2]      = '{'h0AAA0, 'h15550};
+  localparam int IDLE_CYCLES      = 1500;
 
   // ==========================================================================
   // Clocks and resets
@@ -692,6 +699,31 @@ module cfc_tb;
       return host0.outstanding() + host1.outstanding();
     endfunction
 
+    // Requests taken and not yet answered
+    static function automatic int in_flight(int port);
+      return (port == 0) ? host0.accepted_count - host0.answered_count
+                         : host1.accepted_count - host1.answered_count;
+    endfunction
+
+    static function automatic void log_edges(bit on);
+      host0.logging = on;
+      host1.logging = on;
+      if (on) begin
+        host0.taken_at.delete();
+        host0.answered_at.delete();
+        host1.taken_at.delete();
+        host1.answered_at.delete();
+      end
+    endfunction
+
+    static function automatic void set_rsp_ready(int port, int percent);
+      if (port == 0) begin
+        host0.ready_percent = percent;
+      end else begin
+        host1.ready_percent = percent;
+      end
+    endfunction
+
     static task automatic drain(string what, int limit = 40000);
       int waited;
       waited = 0;
@@ -1237,6 +1269,86 @@ module cfc_tb;
       board.latency_max = 1;
     endtask
 
+    // Both ports burst to one bank while its misses wait on slow board
+    // reads, so its queue fills and the crossbar's credits run out and come
+    // back. In a long stall with a free slot on each port, each port holds
+    // one request at its head and the bank exactly its credits' worth.
+    static task automatic credit_burst(int bank);
+      logic [27:0] hot [2][2];
+      int          sent [2];
+      int          taken [2];
+      int          moved;
+      int          moved_before;
+      int          held;
+      int          quiet;
+      int          stalls;
+      bit          done;
+
+      for (int port = 0; port < 2; port++) begin
+        taken[port] = (port == 0) ? host0.accepted_count : host1.accepted_count;
+        sent[port] = 0;
+        for (int way = 0; way < 2; way++) begin
+          hot[port][way] = frame_at(1 + 2 * port + way, 21, bank);
+        end
+      end
+      // Every tenth request misses, with slow board reads
+      board.latency_min = 200;
+      board.latency_max = 200;
+      for (int i = 0; i < 40; i++) begin
+        for (int port = 0; port < 2; port++) begin
+          if (i % 10 == 5) begin
+            read(port, frame_at(1 + 2 * (i / 10) + port, 20, bank), i % 4);
+          end else if ($urandom_range(0, 1) == 1) begin
+            read(port, hot[port][$urandom_range(0, 1)], $urandom_range(0, 3));
+          end else begin
+            write(port, hot[port][$urandom_range(0, 1)], $urandom_range(0, 3), nonzero_word());
+          end
+          sent[port]++;
+        end
+      end
+
+      // Stalls of 40 cycles with no take and no response
+      done = 0;
+      stalls = 0;
+      quiet = 0;
+      moved_before = -1;
+      fork
+        begin
+          drain("credit burst");
+          done = 1;
+        end
+        while (!done) begin
+          @(negedge core_clk);
+          moved = host0.accepted_count + host0.answered_count + host1.accepted_count + host1.answered_count;
+          quiet = (moved == moved_before) ? quiet + 1 : 0;
+          moved_before = moved;
+          held = in_flight(0) + in_flight(1);
+          if (quiet == 40 && queued(0) > 0 && queued(1) > 0 && in_flight(0) < PORT_SLOTS
+              && in_flight(1) < PORT_SLOTS) begin
+            stalls++;
+            if (held != BANK_CREDITS + 2) begin
+              fail($sformatf("credit burst: %0d requests held in a stall of bank %0d, expected %0d", held, bank,
+                             BANK_CREDITS + 2));
+            end
+          end
+        end
+      join
+      board.latency_min = 1;
+      board.latency_max = 1;
+
+      // Every request taken once
+      if (stalls == 0) begin
+        fail($sformatf("credit burst: bank %0d never ran out of credits", bank));
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (((port == 0) ? host0.accepted_count : host1.accepted_count) - taken[port] != sent[port]) begin
+          fail($sformatf("credit burst: port %0d took %0d requests, %0d were sent", port,
+                         ((port == 0) ? host0.accepted_count : host1.accepted_count) - taken[port], sent[port]));
+        end
+      end
+      $display("credit burst: %0d stalls of bank %0d with its queue full", stalls, bank);
+    endtask
+
     static task automatic test_random();
       int count;
       make_pool(5, 2, 7, 60);
@@ -1245,12 +1357,17 @@ module cfc_tb;
           preload(frame_at(tag, 12 + bank, bank), make_frame((tag < 12) ? 1 + (tag + bank) % 7 : (tag < 14) ? 7 : 1));
         end
       end
+      // Misses of the credit burst
+      for (int tag = 1; tag <= 8; tag++) begin
+        preload(frame_at(tag, 20, 1), make_frame(1 + tag % 7));
+      end
       setup();
 
       // In the lighter run the controller raises ready only for a request or
       // write that is already offered, which the Integration Notes allow
       board.wait_for_valid = (stress == 0);
       miss_storm(12);
+      credit_burst(1);
       count = 1200;
       case (stress)
         0: begin
@@ -1436,7 +1553,159 @@ module cfc_tb;
         read_frame(0, other);
         drain("R4 read-back");
       end
+
+      // Both ports on one bank in every cycle, then with rsp_ready held low
+      for (int bank = 0; bank < 4; bank++) begin
+        one_bank_meetings(bank, 48);
+        slots_held(bank, bank % 2);
+        slots_held(bank, 1 - bank % 2);
+      end
       final_checks();
+    endtask
+
+    // Two dirty frames of set 26 for each port, so that reads and full
+    // writes to them are plain hits
+    static task automatic one_bank_frames(int bank, output logic [27:0] frames [2][2]);
+      for (int port = 0; port < 2; port++) begin
+        for (int way = 0; way < 2; way++) begin
+          frames[port][way] = frame_at(1 + 2 * port + way, 26, bank);
+          write_frame(port, frames[port][way], make_frame(1 + (2 * port + way + bank) % 7));
+        end
+      end
+      drain("one-bank frames");
+    endtask
+
+    static function automatic void one_bank_request(int port, logic [27:0] frames [2][2]);
+      if ($urandom_range(0, 1) == 1) begin
+        read(port, frames[port][$urandom_range(0, 1)], $urandom_range(0, 3));
+      end else begin
+        write(port, frames[port][$urandom_range(0, 1)], $urandom_range(0, 3), nonzero_word());
+      end
+    endfunction
+
+    // Both ports send to one bank in every cycle. A port takes its next
+    // request at the edge at which its head is sent, so the takes at the
+    // pins follow the winners, which the round-robin pointer alternates.
+    static task automatic one_bank_meetings(int bank, int count);
+      logic [27:0] frames [2][2];
+      longint      taken [2][$];
+      longint      answered [2][$];
+      int          owner [longint];
+      longint      last_cycle;
+      int          previous;
+      int          waiting;
+      int          overlaps;
+
+      one_bank_frames(bank, frames);
+      log_edges(1);
+      for (int i = 0; i < count; i++) begin
+        one_bank_request(0, frames);
+        one_bank_request(1, frames);
+      end
+      drain("both ports on one bank");
+      log_edges(0);
+      taken[0] = host0.taken_at;
+      taken[1] = host1.taken_at;
+      answered[0] = host0.answered_at;
+      answered[1] = host1.answered_at;
+
+      // Winners in edge order while both ports had requests waiting
+      last_cycle = (taken[0][$] < taken[1][$]) ? taken[0][$] : taken[1][$];
+      for (int port = 0; port < 2; port++) begin
+        foreach (taken[port][i]) begin
+          owner[taken[port][i]] = owner.exists(taken[port][i]) ? 2 : port;
+        end
+      end
+      previous = -1;
+      foreach (owner[cycle]) begin
+        if (cycle <= last_cycle) begin
+          if (owner[cycle] == 2 && previous != -1) begin
+            fail($sformatf("bank %0d: both ports had a request taken at one edge while both waited", bank));
+          end else if (owner[cycle] == previous) begin
+            fail($sformatf("bank %0d: port %0d won twice in a row while port %0d waited", bank, previous,
+                           1 - previous));
+          end
+          previous = owner[cycle];
+        end
+      end
+
+      // Responses of each port while the other still waited on the bank
+      for (int port = 0; port < 2; port++) begin
+        overlaps = 0;
+        foreach (answered[port][i]) begin
+          waiting = 0;
+          foreach (taken[1 - port][k]) begin
+            waiting += (taken[1 - port][k] < answered[port][i]) ? 1 : 0;
+          end
+          foreach (answered[1 - port][k]) begin
+            waiting -= (answered[1 - port][k] <= answered[port][i]) ? 1 : 0;
+          end
+          overlaps += (waiting > 0) ? 1 : 0;
+        end
+        if (overlaps < count / 2) begin
+          fail($sformatf("bank %0d: only %0d of %0d responses of port %0d came while port %0d waited on the bank",
+                         bank, overlaps, count, port, 1 - port));
+        end
+      end
+    endtask
+
+    // rsp_ready is held low on one port until its 8 slots are in use, while
+    // the other port goes on to the same bank. When rsp_ready rises, the
+    // slot freed by the first response takes the next request at that edge.
+    static task automatic slots_held(int bank, int port);
+      logic [27:0] frames [2][2];
+      int          answered;
+      int          waited;
+      string       what;
+
+      what = $sformatf("bank %0d, port %0d with rsp_ready low", bank, port);
+      one_bank_frames(bank, frames);
+      set_rsp_ready(port, 0);
+      core_wait(1);
+      answered = (port == 0) ? host0.answered_count : host1.answered_count;
+      for (int i = 0; i < PORT_SLOTS + 4; i++) begin
+        one_bank_request(port, frames);
+      end
+      for (int i = 0; i < 3 * PORT_SLOTS; i++) begin
+        one_bank_request(1 - port, frames);
+      end
+
+      // The other port is served in full
+      waited = 0;
+      while ((queued(1 - port) > 0 || in_flight(1 - port) > 0) && waited < 1000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (waited >= 1000) begin
+        fail($sformatf("%s: port %0d stopped with %0d requests left", what, 1 - port,
+                       queued(1 - port) + in_flight(1 - port)));
+      end
+      core_wait(2 * HIT_LATENCY);
+
+      // Exactly 8 taken, none answered, req_ready low
+      if (in_flight(port) != PORT_SLOTS || queued(port) != 4) begin
+        fail($sformatf("%s: %0d requests taken and %0d waiting, expected %0d and 4", what, in_flight(port),
+                       queued(port), PORT_SLOTS));
+      end
+      if (((port == 0) ? host0.answered_count : host1.answered_count) != answered) begin
+        fail($sformatf("%s: a response was taken", what));
+      end
+      for (int i = 0; i < 4; i++) begin
+        @(posedge core_clk);
+        if (((port == 0) ? host0_req_ready : host1_req_ready) !== 1'b0) begin
+          fail($sformatf("%s: req_ready high with all %0d slots in use", what, PORT_SLOTS));
+        end
+      end
+
+      // Release
+      log_edges(1);
+      set_rsp_ready(port, 100);
+      drain(what);
+      log_edges(0);
+      if (port == 0 ? host0.taken_at[0] != host0.answered_at[0] : host1.taken_at[0] != host1.answered_at[0]) begin
+        fail($sformatf("%s: the first response after rsp_ready rose freed no slot for the next request at its edge",
+                       what));
+      end
     endtask
 
     // ==========================================================================
@@ -1579,10 +1848,59 @@ module cfc_tb;
       set_slot_limit(32'h2_0000);
       apb_expect(REG_SLOT_LIMIT, 32'h2_0000, "SLOT_LIMIT after idle");
 
+      idle_port_hits();
+
       for (int w = 0; w < 4; w++) begin
         read_frame(w % 2, ways[w]);
       end
       final_checks();
+    endtask
+
+    // A single read or full write hit taken by an idle port, from each port
+    // to each bank. Every root gate is shut when the request is taken, so
+    // whatever the port records of it must be written at that edge without
+    // the port's gated clock.
+    static task automatic idle_port_hits();
+      logic [27:0] frames [2][4];
+      string       what;
+      int          latency;
+
+      // Dirty frames of set 3, two for each bank
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int port = 0; port < 2; port++) begin
+          frames[port][bank] = frame_at(1 + port, 3, bank);
+          write_frame(port, frames[port][bank], make_frame(1 + (2 * bank + port) % 7));
+        end
+      end
+      drain("idle-port frames");
+      settle_board();
+
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int port = 0; port < 2; port++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            core_wait(IDLE_CYCLES);
+            if (kind == 1) begin
+              what = $sformatf("idle port %0d, write hit to bank %0d", port, bank);
+              write(port, frames[port][bank], (bank + 1) % 4, nonzero_word());
+            end else begin
+              what = $sformatf("idle port %0d, read hit to bank %0d", port, bank);
+              read(port, frames[port][bank], bank);
+            end
+            drain(what, 4 * HIT_LATENCY);
+            latency = (port == 0) ? host0.last_latency : host1.last_latency;
+            if (latency != HIT_LATENCY) begin
+              fail($sformatf("%s answered after %0d cycles, expected %0d", what, latency, HIT_LATENCY));
+            end
+          end
+        end
+      end
+
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int port = 0; port < 2; port++) begin
+          read_frame(1 - port, frames[port][bank]);
+        end
+      end
+      drain("idle-port read-back");
     endtask
 
     // ==========================================================================
@@ -1635,6 +1953,7 @@ module cfc_tb;
           // table stays in force without a clear, so this round only reads.
           quick_enable();
           drain("first reads after the core reset");
+          first_taken_checks();
           if (!busy_at_enable) begin
             fail("R3 not reached: the walks had ended before ENABLE was written");
           end
@@ -1650,6 +1969,7 @@ module cfc_tb;
         end else begin
           setup();
           drain("first reads after the core reset");
+          first_taken_checks();
           $display("ports opened %0d cycles after the core reset ended, after the index-table clear",
                    host0.first_ready - host0.release_cycle);
         end
@@ -1756,6 +2076,28 @@ module cfc_tb;
       check_pool();
       final_checks();
     endtask
+
+    // Each port takes its waiting read at the first edge after the walks at
+    // which its req_ready is high. The port is idle then, with its root gate
+    // shut.
+    static function automatic void first_taken_checks();
+      longint ready_cycle;
+      longint taken_cycle;
+      longint opened;
+      for (int port = 0; port < 2; port++) begin
+        ready_cycle = (port == 0) ? host0.first_ready : host1.first_ready;
+        taken_cycle = (port == 0) ? host0.first_taken : host1.first_taken;
+        opened = ready_cycle - ((port == 0) ? host0.release_cycle : host1.release_cycle);
+        if (taken_cycle != ready_cycle) begin
+          fail($sformatf("port %0d took its first request after the core reset %0d cycles after req_ready rose",
+                         port, taken_cycle - ready_cycle));
+        end
+        if (opened < INDEX_WALK_CYCLES) begin
+          fail($sformatf("port %0d opened %0d cycles after the core reset, before the index walk could end", port,
+                         opened));
+        end
+      end
+    endfunction
 
     // CLEAR written while the walks after a core reset still run starts a new
     // walk of the whole index cache, so the ports open no earlier than 2048

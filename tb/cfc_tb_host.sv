@@ -67,6 +67,7 @@ module cfc_tb_host #(
   longint       cycle          = 0;
   longint       release_cycle  = 0;
   longint       first_ready    = -1;
+  longint       first_taken    = -1;
 
   int           accepted_count = 0;
   int           answered_count = 0;
@@ -74,6 +75,10 @@ module cfc_tb_host #(
   int           last_latency   = -1;
   int           max_latency    = -1;
   longint       last_valid_cycle = 0;
+
+  bit           logging        = 0;
+  longint       taken_at[$];
+  longint       answered_at[$];
 
   bit           presenting     = 0;
   int           gap_left       = -1;
@@ -156,6 +161,7 @@ module cfc_tb_host #(
       if (reset_cycles > 0) begin
         release_cycle = cycle;
         first_ready = -1;
+        first_taken = -1;
       end
       reset_cycles = 0;
     end
@@ -218,6 +224,12 @@ module cfc_tb_host #(
     end
     expect_q.push_back(entry);
     accepted_count++;
+    if (first_taken < 0 && reset_cycles == 0) begin
+      first_taken = cycle;
+    end
+    if (logging) begin
+      taken_at.push_back(cycle);
+    end
   endfunction
 
   function automatic void sample_response();
@@ -259,6 +271,9 @@ module cfc_tb_host #(
     held = 0;
     entry = expect_q.pop_front();
     answered_count++;
+    if (logging) begin
+      answered_at.push_back(cycle);
+    end
     release_users(entry);
     if (rsp_id !== entry.id) begin
       fail($sformatf("host%0d response id %02h, expected %02h (port order)", PORT, rsp_id, entry.id));
