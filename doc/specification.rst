@@ -252,11 +252,16 @@ on the west edge to the board DRAM channels on the east edge.
    +-------+----------------+--+----------------+--+-----------+--+---------+
     south edge: core_clk, apb_clk, resets, apb_*, scan_*      (cc = 12 um channel)
 
-The core is 551.2 um wide and 211.1 um high. From west to east it holds the
-west region of 40 um (cfc_port x2, cfc_xbar), two bank columns of 168.0 um,
-the codec of 89.4 um and the east region of 37 um (index SRAM, cfc_miss,
-cfc_dram), with 12 um channels between them. The bank rows (2 x 99.4 um) have a 12 um centre channel
-between them, which the codec's height spans.
+The core is 547.8 um wide and 215.5 um high. From west to east it holds the
+west region of 46 um (cfc_port x2, cfc_xbar), two bank columns of 168.0 um,
+the codec of 87.7 um and the east region of 31 um (index SRAM, cfc_miss,
+cfc_dram), with channels of at most 12 um between them. The bank rows
+(2 x 101.5 um) have a centre channel of at most 12 um between them, which the
+codec's height spans. The west region holds the ports' response slots and
+request registers, the largest group of top cells, and the host pins are
+spread over the whole west edge, port 0 over its north half and port 1 over
+its south half, so that those cells spread over the region's full height.
+The east region keeps 9 um beside its SRAM.
 
 The bank is designed in R0, with its eight data SRAMs in a row along its north
 edge and its two tag SRAMs beside the request entry on the west. SRAM pins are
@@ -348,7 +353,7 @@ cfc_bank   15,664        3,978       2,612 um2   5,754 um2    165.888 x 99.360 u
                                                               51.0% (target 52%)
 cfc_codec  22,826        3,764       3,489 um2   6,224 um2    85.536 x 212.760 um,     87.696 x 215.040 um
                                                               53.7% (target 54%)
-top        35,533        9,723       6,684 um2   90,486 um2   547.776 x 215.460 um     552.096 x 219.780 um
+top        35,975        9,795       6,684 um2   90,486 um2   547.776 x 215.460 um     552.096 x 219.780 um
 =========  ============  ==========  ==========  ===========  =======================  =======================
 
 The bank's width is set by its row of eight data SRAMs and their pin channels,
@@ -357,8 +362,11 @@ the codec spans two bank rows and the centre channel. The codec takes the
 top's full core height, which sets its width. The top's outline follows from
 the partitions, the three channels of at most 12 um, the west region and the
 east region of section 5. Its macro area counts the partitions as macros.
-Together the levels hold 35,533 + 4 x 15,664 + 22,826 = 121,015 synthesized
-cells, against the 110,000 placed cells planned. The RTL is frozen, and the
+Together the levels hold 35,975 + 4 x 15,664 + 22,826 = 121,457 synthesized
+cells, against the 110,000 placed cells planned. The top's counts are those
+after the change of its crossbar and response slots (section 4), which added
+442 cells and 72 flip-flops to the 35,533 and 9,723 of RTL freeze. Its cell
+area is the freeze figure. The RTL is frozen, and the
 outlines above are final.
 
 8.2 Port budgets

@@ -64,10 +64,12 @@ export CORE_MARGIN            = 2.16
 # West to east: west region (ports, crossbar), two bank columns, codec, east
 # region (index SRAM, miss, board channels, APB), 12 um channels between.
 # The first synthesis gave the two ports 4,900 flops, about 2,700 um2 with
-# their logic as scan cells, which is 40 um of west region at 32% density.
+# their logic as scan cells. At 40 um the routed west region held 3,476 um2
+# of cells (40.3%) and most of the route's markers, while the east region
+# held 998 um2 beside its SRAM (18% of its free area), so 6 um moved west.
 export TOP_CHANNEL            = 12.0
-export WEST_REGION            = 40.0
-export EAST_REGION            = 37.0
+export WEST_REGION            = 46.0
+export EAST_REGION            = 31.0
 export MACRO_HALO_X           = 2.0
 export MACRO_HALO_Y           = 2.0
 
@@ -82,4 +84,6 @@ export FREE_UTIL_MAX_PCT      = 45
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PLACE_ROUTABILITY      = 1
-export PLACE_DENSITY          = 0.55
+# At 0.55 the west region's cells stood in the middle three quarters of its
+# height, with its top and bottom empty
+export PLACE_DENSITY          = 0.45

@@ -21,15 +21,24 @@ export ADDITIONAL_LEFS += $(GDS_PARTITION_LEFS)
 export MIN_CLK_ROUTING_LAYER  = M5
 export CLOCK_WIRE_LAYER       = M6
 export CTS_BUFFER             = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE       = 24
-export CTS_CLUSTER_DIAMETER   = 40
+# Leaves of 24 registers within 40 um gave 28 register clock pins over the
+# 60 ps slew limit at TT (77.2 ps), set by the leaf's wire
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 30
 export CTS_LEAF_DELAY_PS      = 25
 export CTS_EXTRA_ARGS         = -no_insertion_delay
 export CLOCK_BALANCE_PCT      = 95
 export CLOCK_DELAY_BUFFER     = BUFx4_ASAP7_75t_L
 export CLOCK_STAGE_PS         = 26
 export SETUP_MARGIN_PS        = 10
+# Slew and load margins of the repair after the tree. No later stage repairs
+# slew ahead of the route: without a margin the final top held 1,055 pins
+# over the slew limit at SS, on wires that the placement estimate had read
+# as short.
+export TREE_SLEW_MARGIN_PCT   = 30
+export TREE_CAP_MARGIN_PCT    = 20
 export HOLD_MARGIN_PS         = 8
+export SRAM_HOLD_MARGIN_PS    = 30
 # Offered HB3xp67 and HB4xp67 too, the repair took HB4xp67 (about twice
 # HB2xp67's delay, 1.4 times its area) for all but 57 of its cells: on the
 # layout-10 partitions' views the top's global-route stage then held 4,095

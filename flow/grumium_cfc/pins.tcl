@@ -21,13 +21,15 @@ proc span {name} {
   return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
 }
 
-# West: host ports, port 0 beside the north bank row and port 1 beside the
-# south one
+# West: host ports, port 0 over the north half of the edge and port 1 over
+# the south half, each in the order of the logic that they meet. Left to
+# the pin placer, they stood in the middle three quarters of the edge and
+# drew the ports' logic there.
 set paired {host0_rsp_ready host0_req_ready host1_rsp_ready host1_req_ready}
-set_io_pin_constraint -region left:$middle-$up \
-  -pin_names [lmap name [port_names host0_*] {expr {$name in $paired ? [continue] : $name}}]
-set_io_pin_constraint -region left:0-$middle \
-  -pin_names [lmap name [port_names host1_*] {expr {$name in $paired ? [continue] : $name}}]
+set host0 [lmap name [port_names host0_*] {expr {$name in $paired ? [continue] : $name}}]
+set host1 [lmap name [port_names host1_*] {expr {$name in $paired ? [continue] : $name}}]
+spread_pins left M4 [expr {$middle + 10}] [expr {$up - 2}] $host0 logic
+spread_pins left M4 2 [expr {$middle - 10}] $host1 logic
 
 # rsp_ready reaches req_ready through one gate in 20% of the period, so each
 # pair stands together at its port's end of the centre channel, where the
@@ -53,3 +55,7 @@ set_io_pin_constraint -region bottom:$centre_west-$centre_east \
 set east_start [expr {[lindex [span u_codec] 1] + 2.0}]
 set_io_pin_constraint -region bottom:$east_start-$right \
   -pin_names [port_names apb_*]
+
+# A buffer at every output, so that no output pin meets logic. In run
+# layout-12 host0_rsp_valid came straight from its port's head-slot gate.
+buffer_ports -outputs

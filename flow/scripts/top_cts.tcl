@@ -789,7 +789,7 @@ proc clock_figures {title} {
 }
 clock_figures "after the tree"
 
-repair_design
+repair_design -slew_margin $::env(TREE_SLEW_MARGIN_PCT) -cap_margin $::env(TREE_CAP_MARGIN_PCT)
 
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]

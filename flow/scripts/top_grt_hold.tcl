@@ -62,6 +62,78 @@ proc hold_round {round min_um} {
     -congestion_report_file $::reports_dir/5_3_congestion_repair.rpt
   file delete -force {*}$files
 }
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The tree balances the five partition clock pins on the placement estimate.
+# On global-route parasitics of run layout-12 u_bank2's pin came 38 to 54 ps
+# and u_codec's 11 to 26 ps before the other banks' (385, 370, 332, 370 and
+# 359 ps at SS), and the routed top kept that order (415, 410, 350, 410 and
+# 377 ps), which alone took the skew across the hierarchy to 145.9 ps. Each
+# pin earlier than the latest by more than half a stage gets delay stages
+# ahead of its branch buffer here, measured again on the new global route.
+proc pin_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
+}
+proc balance_partition_pins {pass} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm core_clk] ne "NULL"} { lappend pins $inst }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap inst $pins { pin_arrival $inst }]]
+  set stage $::env(CLOCK_STAGE_PS)
+  set added 0
+  foreach inst $pins {
+    set arrival [pin_arrival $inst]
+    set count [expr {int(round(($latest - $arrival) / $stage))}]
+    puts [format "Partition clock pin, pass %d: %s at %.1f ps, latest %.1f ps, %d stages added" \
+      $pass [$inst getName] $arrival $latest $count]
+    if {!$count} { continue }
+    set branch {}
+    foreach iterm [[[$inst findITerm core_clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set branch [$iterm getInst] }
+    }
+    set input [$branch findITerm A]
+    set location [lmap value [$branch getLocation] { expr {$value / double($::dbu)} }]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -net [[$input getNet] getName] \
+        -load_pins [get_pins [$branch getName]/A] -location $location \
+        -buffer_name clkbuf_pin_stage_$::pin_stages -net_name clknet_pin_stage_$::pin_stages
+      [$input getNet] setSigType CLOCK
+      incr ::pin_stages
+      incr added
+    }
+  }
+  return $added
+}
+set dbu [$block getDbUnitsPerMicron]
+set pin_stages 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set files [read_back_routed]
+  global_route -start_incremental -allow_congestion
+  set added [balance_partition_pins $pass]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  file delete -force {*}$files
+  if {!$added} { break }
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair on the index SRAM and the registers
+# ----------------------------------------------------------------------------
+
+# The index SRAM's inputs get more hold margin than the registers. In run
+# layout-12 this stage read them met at FF, and sign-off found its write
+# data from u_miss 22.5 ps short, behind a macro clock buffer whose routed
+# load the estimate read low.
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set_clock_uncertainty -hold [expr {8.0 + $::env(SRAM_HOLD_MARGIN_PS)}] \
+      [get_pins [$inst getName]/clk]
+  }
+}
+
 # The second round moves only its own cells that stand far from their loads,
 # because the first round's cells that could not get near theirs would pile
 # up there again and fail legalization
