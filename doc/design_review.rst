@@ -140,3 +140,19 @@ V2   The crossbar's check of its registered decisions    minor     The check sta
      values after a scan shift until the next reset.                                                             RTL has no chains to shift
                                                                                                                  and the netlists no check.
 ===  ==================================================  ========  ============================================  ==============================
+
+The same review covered two later changes: a copy of the distributed reset
+register of its own for the unit root gates, and the crossbar's grants
+registered with its decisions. It worked through a core reset, an APB reset
+and both from random power-up values, scan shift, and a request taken while
+the crossbar's gate is shut, and ran the changed port and crossbar side by
+side with the previous ones (four seeds of 60,000 cycles, every port output
+matched). It found no fault in the cycle behaviour.
+
+===  ==================================================  ========  ============================================  ==============================
+ID   Failing case                                        Severity  Fix or reason for none                        Covered by
+===  ==================================================  ========  ============================================  ==============================
+W1   Section 6 of the Grumium-CFC Specification still    minor     Section 6 gives the root gates' reset copy.   none (a document)
+     gave the root gates' enable from the distributed
+     reset alone.
+===  ==================================================  ========  ============================================  ==============================

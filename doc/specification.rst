@@ -203,7 +203,9 @@ The crossbar and the slots keep every decision off the wires to the far
 banks, which run about 200 um. The crossbar registers each bank's send and
 winner one edge ahead, from the next state of the port heads (valid and bank
 after the coming edge) and of its credits and round-robin pointers, so the
-payload select and the channel register load leave registers. A slot records
+payload select and the channel register load leave registers. It registers
+each port's grant with them, because req_ready meets the grant at its last
+gate. A slot records
 the bank of its request when the request is taken and, until its response
 arrives, loads that bank's response bus in every cycle, so brsp_valid and
 brsp_tag from a far bank reach one match per slot and not the 256 data bits
@@ -293,6 +295,10 @@ side of cfc_apb.
 
 Every partition and every top unit has one root gate (cfc_clock_gate) near its
 clock root, with enable = reset | wake | busy and its scan enable on scan_en.
+The top's unit root gates stand at the clock root, where the clock arrives
+about 350 ps before it reaches the registers, so their reset term comes from
+a copy of the distributed reset register whose only loads are those gates,
+which keeps its net short.
 Every sender of work (crossbar, bank, codec, cfc_miss, board read channel, APB
 bridge) raises a wake one cycle before its first transfer. Synchronizers and
 the registers that receive a wake or start work sit on the clock ahead of the

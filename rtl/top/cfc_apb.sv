@@ -22,6 +22,7 @@ module cfc_apb
   // Core side
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      root_reset,
   input  logic                      scan_en,
   input  logic                      apb_rst_n,
 
@@ -268,7 +269,7 @@ module cfc_apb
 
   cfc_clock_gate u_gate (
     .clk     (clk),
-    .enable  (reset | (core_state != CORE_IDLE) | clear_start),
+    .enable  (root_reset | (core_state != CORE_IDLE) | clear_start),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -8,6 +8,7 @@ module cfc_dram
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          root_reset,
   input  logic                          scan_en,
 
   // Index-table reads
@@ -125,7 +126,7 @@ module cfc_dram
 
   cfc_clock_gate u_gate (
     .clk     (clk),
-    .enable  (reset | idx_rd_valid | frm_rd_valid | wb_valid | clear_start | busy),
+    .enable  (root_reset | idx_rd_valid | frm_rd_valid | wb_valid | clear_start | busy),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

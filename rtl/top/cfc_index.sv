@@ -8,6 +8,7 @@ module cfc_index
 (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      root_reset,
   input  logic                      scan_en,
 
   // Walks after reset and after each table clear
@@ -50,7 +51,7 @@ module cfc_index
 
   cfc_clock_gate u_gate (
     .clk     (clk),
-    .enable  (reset | walk_start | walking | req_valid | look | rsp_valid),
+    .enable  (root_reset | walk_start | walking | req_valid | look | rsp_valid),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -8,6 +8,7 @@ module cfc_miss
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          root_reset,
   input  logic                          scan_en,
 
   // Misses from the bank channel registers
@@ -222,7 +223,7 @@ module cfc_miss
 
   cfc_clock_gate u_gate (
     .clk     (clk),
-    .enable  (reset | (|miss_valid) | busy),
+    .enable  (root_reset | (|miss_valid) | busy),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -10,6 +10,7 @@ module cfc_port
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          root_reset,
   input  logic                          scan_en,
   input  logic                          reset_next,
   input  logic                          open_next,
@@ -87,7 +88,7 @@ module cfc_port
 
   cfc_clock_gate u_gate (
     .clk     (clk),
-    .enable  (reset | (reserved != '0)),
+    .enable  (root_reset | (reserved != '0)),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -8,6 +8,7 @@ module cfc_xbar
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          root_reset,
   input  logic                          scan_en,
 
   // Port heads, now and after the coming edge
@@ -49,6 +50,7 @@ module cfc_xbar
   logic [3:0]                    winner_next;
   logic [3:0]                    winner;
   logic                          decide;
+  logic [1:0]                    grant_next;
 
   // --------------------------------------------------------------------------
   // Root clock gate
@@ -56,7 +58,7 @@ module cfc_xbar
 
   cfc_clock_gate u_gate (
     .clk     (clk),
-    .enable  (reset | (|head_valid) | (|bank_credit) | (|credit_out)),
+    .enable  (root_reset | (|head_valid) | (|bank_credit) | (|credit_out)),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -79,17 +81,23 @@ module cfc_xbar
                            & ((credits[b] != CREDIT_W'(send_valid[b])) | bank_credit[b]);
   end
 
-  // Gated by their own enable, since they hold zeros while no head waits
-  assign decide = reset | (|head_valid_next) | (|send_valid) | (|winner);
+  // The grants are registered too, because req_ready meets them at the
+  // port's last gate. Gated by their own enable, since they hold zeros while
+  // no head waits.
+  assign grant_next[0] = |(send_next & ~winner_next);
+  assign grant_next[1] = |(send_next & winner_next);
+  assign decide        = reset | (|head_valid_next) | (|send_valid) | (|winner);
 
   always_ff @(posedge clk) begin
     if (decide) begin
       if (reset) begin
         send_valid <= '0;
         winner     <= '0;
+        head_grant <= '0;
       end else begin
         send_valid <= send_next;
         winner     <= winner_next;
+        head_grant <= grant_next;
       end
     end
   end
@@ -118,9 +126,10 @@ module cfc_xbar
 
   always_ff @(posedge clk) begin
     if (checking && !reset && !scan_en) begin
-      assert ((send_valid === send_now) && (winner === winner_now))
-        else $error("crossbar decision: registered send %b winner %b, heads give send %b winner %b",
-                    send_valid, winner, send_now, winner_now);
+      assert ((send_valid === send_now) && (winner === winner_now) &&
+              (head_grant === {|(send_now & winner_now), |(send_now & ~winner_now)}))
+        else $error("crossbar decision: registered send %b winner %b grant %b, heads give send %b winner %b",
+                    send_valid, winner, head_grant, send_now, winner_now);
     end
   end
 `endif
@@ -144,9 +153,6 @@ module cfc_xbar
     assign send_tag[b]   = ({BTAG_W{~winner[b]}} & head_tag[0])
                          | ({BTAG_W{winner[b]}} & head_tag[1]);
   end
-
-  assign head_grant[0] = |(send_valid & ~winner);
-  assign head_grant[1] = |(send_valid & winner);
 
   // --------------------------------------------------------------------------
   // Credits and round-robin pointers

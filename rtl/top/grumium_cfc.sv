@@ -75,6 +75,7 @@ module grumium_cfc
   // --------------------------------------------------------------------------
 
   logic                          reset;
+  logic                          root_reset;
   logic                          apb_reset;
 
   // Ports and crossbar
@@ -256,6 +257,16 @@ module grumium_cfc
     reset <= reset_next;
   end
 
+  // The unit root gates stand at the clock root, where the clock arrives
+  // about 350 ps before it reaches the registers, so the reset that opens
+  // them has a copy of its own beside them. Driven by the distributed reset
+  // across the die, their enables missed setup by 26.5 ps (run layout-12)
+  // and 53.0 ps (run layout-15).
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    root_reset <= reset_next;
+  end
+
   cfc_sync #(.RESET_VALUE(1'b1)) u_sync_apb_reset (
     .clk   (apb_clk),
     .reset (1'b0),
@@ -281,6 +292,7 @@ module grumium_cfc
   cfc_port #(.PORT(1'b0)) u_port0 (
     .clk             (core_clk),
     .reset           (reset),
+    .root_reset      (root_reset),
     .scan_en         (scan_en),
     .reset_next      (reset_next),
     .open_next       (open_next),
@@ -315,6 +327,7 @@ module grumium_cfc
   cfc_port #(.PORT(1'b1)) u_port1 (
     .clk             (core_clk),
     .reset           (reset),
+    .root_reset      (root_reset),
     .scan_en         (scan_en),
     .reset_next      (reset_next),
     .open_next       (open_next),
@@ -349,6 +362,7 @@ module grumium_cfc
   cfc_xbar u_xbar (
     .clk             (core_clk),
     .reset           (reset),
+    .root_reset      (root_reset),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_bank       (head_bank),
@@ -813,6 +827,7 @@ module grumium_cfc
   cfc_miss u_miss (
     .clk            (core_clk),
     .reset          (reset),
+    .root_reset     (root_reset),
     .scan_en        (scan_en),
     .miss_valid     (chan_miss_valid),
     .miss_frame     (chan_miss_frame),
@@ -875,6 +890,7 @@ module grumium_cfc
   cfc_index u_index (
     .clk        (core_clk),
     .reset      (reset),
+    .root_reset (root_reset),
     .scan_en    (scan_en),
     .walk_start (clear_start),
     .init_busy  (index_init_busy),
@@ -894,6 +910,7 @@ module grumium_cfc
   cfc_dram u_dram (
     .clk              (core_clk),
     .reset            (reset),
+    .root_reset       (root_reset),
     .scan_en          (scan_en),
     .idx_rd_valid     (tbl_rd_valid),
     .idx_rd_ready     (tbl_rd_ready),
@@ -964,6 +981,7 @@ module grumium_cfc
     .pslverr           (apb_pslverr),
     .clk               (core_clk),
     .reset             (reset),
+    .root_reset        (root_reset),
     .scan_en           (scan_en),
     .apb_rst_n         (apb_rst_n),
     .ctrl_enable       (ctrl_enable),
