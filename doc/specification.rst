@@ -359,7 +359,7 @@ cfc_bank   15,664        3,978       2,612 um2   5,754 um2    165.888 x 99.360 u
                                                               51.0% (target 52%)
 cfc_codec  22,826        3,764       3,489 um2   6,224 um2    85.536 x 212.760 um,     87.696 x 215.040 um
                                                               53.7% (target 54%)
-top        35,975        9,795       6,684 um2   90,486 um2   547.776 x 215.460 um     552.096 x 219.780 um
+top        35,973        9,798       6,684 um2   90,486 um2   547.776 x 215.460 um     552.096 x 219.780 um
 =========  ============  ==========  ==========  ===========  =======================  =======================
 
 The bank's width is set by its row of eight data SRAMs and their pin channels,
@@ -368,12 +368,12 @@ the codec spans two bank rows and the centre channel. The codec takes the
 top's full core height, which sets its width. The top's outline follows from
 the partitions, the three channels of at most 12 um, the west region and the
 east region of section 5. Its macro area counts the partitions as macros.
-Together the levels hold 35,975 + 4 x 15,664 + 22,826 = 121,457 synthesized
+Together the levels hold 35,973 + 4 x 15,664 + 22,826 = 121,455 synthesized
 cells, against the 110,000 placed cells planned. The top's counts are those
-after the change of its crossbar and response slots (section 4), which added
-442 cells and 72 flip-flops to the 35,533 and 9,723 of RTL freeze. Its cell
-area is the freeze figure. The RTL is frozen, and the
-outlines above are final.
+after the changes of its crossbar, response slots and root gates' reset
+(sections 4 and 6), which added 440 cells and 75 flip-flops to the 35,533
+and 9,723 of RTL freeze. Its cell area is the freeze figure. The outlines
+above are final.
 
 8.2 Port budgets
 ----------------
