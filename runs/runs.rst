@@ -66,6 +66,9 @@ layout-12  grumium_cfc  groute     -10.7   -158      +4.5      0         none   
 layout-12  grumium_cfc  final      -117.0  -54,199   -22.5     0         1       7,588       tenth_layout.rst
 layout-13  grumium_cfc  eco        none    none      none      none      23,105  not kept    eleventh_layout.rst
 layout-14  grumium_cfc  eco        -189.4  -116,932  -2.6      0         6,979   not kept    eleventh_layout.rst
+layout-15  grumium_cfc  groute     -53.0   -329      +6.8      0         none    not kept    twelfth_layout.rst
+layout-15  grumium_cfc  route      none    none      none      0         74      not kept    twelfth_layout.rst
+layout-16  cfc_bank     final      +1.2    0         +4.3      0         1       2,927       twelfth_layout.rst
 =========  ===========  =========  ======  ========  ========  ========  ======  ==========  ====================
 
 From layout-2 on, WNS and hold are taken after global routing on its
@@ -82,6 +85,10 @@ scratch route, whose timing was not taken, and the fifth for the layout-13
 top's repair round, stopped in its sixth), and the cell
 area was not kept. The layout-14 row is the top's repair round on its own
 extraction after its route (hold over SS and FF), which left nets open.
+The layout-15 route row counts the markers after the twentieth pass, where
+the route still ran when it was recorded, and the layout-16 row gives the
+bank's sign-off figures (setup at SS and hold over all corners, the cell
+area from sign-off).
 
 Hold is not repaired before the clock tree, so the hold figures only show
 that the 8 ps hold uncertainty binds every register-to-register path with ideal

@@ -12,27 +12,30 @@ four times) and the codec (`cfc_codec`), at a core clock of 1.10 GHz, with
 
 ![Top level after detailed routing, run layout-12](runs/images/grumium_cfc_final_12.png)
 
-The design is **not signed off**. The RTL is frozen, with the outlines given
-below. Since the freeze the top's RTL links the partitions' scan chains
-(sign-off's equivalence check called for it), and the bank's fill check, a
-simulation-only assertion, arms once reset has read high at two edges
-running; synthesis gives the same netlists. Both partitions are signed off
-in run layout-11 (`runs/ninth_layout.rst`), each rebuilt from its ECO stage
-with the flow of commit 6da315c: the bank is **SIGNOFF PASS** (27 passed;
-setup +5.3 ps, hold +0.25 ps) and the codec is **SIGNOFF PASS** (27 passed;
-setup +5.9 ps, hold +3.0 ps). The top was rebuilt on them in run layout-12
-(`runs/tenth_layout.rst`, flow of commit 0ef9ca2): with the global-route
-stage's slew repair taken out, its detailed route converged again (one
-marker left, against u_bank3's abstract; 44,763 after the first pass where
-layout-11's had 66,730). Its whole sign-off run, repeated on the same
-database with the partitions' passing runs in the same build folder
-(`runs/eleventh_layout.rst`), is **SIGNOFF OPEN** (25 passed, drc, lvs,
-levels, power and ir among them): open on slack (setup -117.0 ps at SS,
-hold -22.5 ps at FF), electrical (1,055 pins over the slew limit at SS,
-since no top stage repairs slew), clocks (clock pin slew 77.2 ps at TT on
-28 pins) and routing (that one marker). A repair round on the routed top
-(runs layout-13 and layout-14) reached +5.1 ps of setup on its estimate,
-but neither of its routes converged, so the flow runs none by default.
+The design is **not signed off**. Both partitions are signed off in run
+layout-11 (`runs/ninth_layout.rst`, flow of commit 6da315c): the bank is
+**SIGNOFF PASS** (27 passed; setup +5.3 ps, hold +0.25 ps) and the codec is
+**SIGNOFF PASS** (27 passed; setup +5.9 ps, hold +3.0 ps). The last top that
+went through its whole sign-off run is layout-12 (`runs/tenth_layout.rst`,
+`runs/eleventh_layout.rst`), **SIGNOFF OPEN** with 25 passed: setup -117.0 ps
+at SS and hold -22.5 ps at FF, 1,055 pins over the slew limit, clock pin
+slew 77.2 ps on 28 pins and one route marker.
+
+Since then the RTL has changed where closure called for it, each change
+reviewed before its RTL (Grumium-CFC Design Review, section 4). The crossbar
+registers its decisions one edge ahead and each response slot holds the bank
+of its request, so no decision shares a cycle with the 200 um wires to the
+far banks (commit 7dd7f4a). The unit root gates take a reset copy of their
+own and the crossbar's grants are registered (commit 68970b0). The top of
+run layout-15 (`runs/twelfth_layout.rst`), built from commit 128ced4 with a
+wider west region, pins over the whole west edge, slew repair after the tree
+and partition clock pins balanced on global-route parasitics, reads -53.0 ps
+of setup and +6.8 ps of hold at global routing, with 10 pins over the slew
+limit (layout-12: 435); its detailed route had not converged when this
+revision was written, and it has no sign-off run. Under the limits now
+locked, the bank's die-area goal (17,060.23 um2) lies below the area of its
+own frozen outline (17,060.233 um2), so every bank fails the goals check;
+that limit is listed in `signoff/pending`.
 
 | Level | Die (W x H, um) | Core (W x H, um) |
 |---|---|---|
@@ -54,7 +57,7 @@ final figures from run layout-12 (`runs/tenth_layout.rst`, flow of commit
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, base, placed WNS at SS with OCV | 0.909 ns | bank +23.1 ps, codec +76.6 ps, top +21.5 ps | place-5 |
-| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +5.3 ps (hold +0.25 ps, all modes and corners), codec +5.9 ps (hold +3.0 ps); top -117.0 ps (hold -1.9 ps SS, -22.5 ps FF; -10.7 ps at global routing); flat across the levels -125.8 ps (hold -1.9 ps SS, -22.5 ps FF) | layout-11, layout-12 |
+| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +5.3 ps (hold +0.25 ps, all modes and corners), codec +5.9 ps (hold +3.0 ps); top -117.0 ps (hold -1.9 ps SS, -22.5 ps FF; -10.7 ps at global routing); flat across the levels -125.8 ps (hold -1.9 ps SS, -22.5 ps FF); top of layout-15 at global routing -53.0 ps (hold +6.8 ps FF), not routed to the end | layout-11, layout-12, layout-15 |
 | Clock skew across the hierarchy | 100 ps | 145.9 ps at SS, 124.6 ps at TT, 114.1 ps at FF, flat on the final netlists (own check) | layout-12 |
 | Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows (own layout check on the final top) | layout-12 |
 | Tag path at 869.6 ps (placed, ideal clocks) | 490 ps of logic | slack +337 ps | place-5, `make bank-paths` |
@@ -66,7 +69,8 @@ final figures from run layout-12 (`runs/tenth_layout.rst`, flow of commit
 | Utilization, bank / codec | 52% / 54% | 52.91% / 54.65% final | layout-11 |
 | SLVT share | 25% | bank 6.67%, codec 3.94% (layout-11), top 11.30% (layout-12) final (own layout check) | layout-11, layout-12 |
 | Clock pin slew at TT | 60 ps | met at both partitions (sign-off clocks); top 77.2 ps on 28 of 9,723 pins | layout-11, layout-12 |
-| Cells, bank / codec / top | top at most 36,000 (size check) | 15,664 / 22,826 / 35,533 synthesized; bank 22,026, codec 26,701 (layout-11), top 45,946 (layout-12) final | layout-11, layout-12 |
+| Cells, bank / codec / top | planned 19,000 / 22,000 / 35,000 (size check at 1.5 times) | 15,664 / 22,826 / 35,973 synthesized (the top after the changes of commits 7dd7f4a and 68970b0); bank 22,026, codec 26,701 (layout-11), top 45,946 (layout-12) final | layout-11, layout-12 |
+| Slew and load, top | Liberty and SDC limits | 1,055 pins over the slew limit and 11 over the load limit at sign-off (layout-12); 10 pins over the slew limit at global routing (layout-15, slew repaired after the tree with a 30% margin) | layout-12, layout-15 |
 | Line and branch coverage | 90% each | top 98.8% / 98.8%, bank 99.2% / 99.2%, codec 100% / 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 at the top; passed at each partition | sign-off mutants |
 | Idle power, summed IR drop | 14%, 2.5% | 14.16%, over the limit (own check; layout-8: 13.92%); summed drop 1.504% on VDD and 1.328% on VSS (own check, over the top's whole run in place) | layout-12 |
@@ -260,7 +264,7 @@ Closed in run layout-12 (`runs/tenth_layout.rst`):
   does port-register skew (layout-8: 68.4 ps on 5 registers). The top's own
   scan (every chain) and layout checks pass.
 
-Closed in this revision, runs layout-13 and layout-14
+Closed in runs layout-13 and layout-14
 (`runs/eleventh_layout.rst`):
 
 - The top's whole sign-off run, repeated with `--record` on the layout-12
@@ -279,59 +283,77 @@ Closed in this revision, runs layout-13 and layout-14
   and +0.05 ps hold on the estimate, 785 cells) it ended its 64 passes at
   6,979 markers, 77% of them in the west region, with nets left open.
 
+Closed in this revision, run layout-15 (`runs/twelfth_layout.rst`):
+
+- The crossbar registers each bank's send and winner one edge ahead, and
+  each response slot holds the bank of its request, so neither decision
+  shares a cycle with the wires to the far banks. The two failing path
+  classes of layout-12 (-117.0 and -102.0 ps at sign-off) are gone from the
+  worst paths at global routing. Hit latency stays 7 cycles and throughput
+  100%. Reviewed before its RTL, with the bench covering its cases.
+- The west region is 46 um wide and the east region 31 um, placement runs
+  at a density of 0.45, and the host pins span the whole west edge, so the
+  west region's cells fill its full height. Every output has a buffer.
+- Slew and load are repaired after the tree with 30% and 20% margins: 10
+  pins over the slew limit at global routing, where layout-12 had 435.
+- The partition clock pins are balanced again on global-route parasitics,
+  where layout-12's 60 ps error had already shown (the codec took one delay
+  stage; all five within 7.7 ps at SS).
+- The own flat check times every register in shift mode (none left without
+  an arrival, was 28,974), and shift mode now shows the func mode's misses.
+- The codec's 173 ECO route markers are the router's in-session list, not
+  the layout: none breaks a LEF or deck rule, in the databases or the GDS.
+- The cause of the idle power is found: the bank queue's free entry took
+  the request pins in every cycle, 40.5% of the idle power (run layout-16
+  tried the fix; see the open items).
+- Each level's final database is timed at 869.6 ps (`make bank-margin`,
+  `codec-margin`, `top-margin`), with the figures above.
+
 Open, with figures in `signoff/pending`:
 
-- The west region (ports and crossbar, 40 um wide) has no room left for a
-  repair on the routed top: 77% of the layout-14 round's markers lay
-  there, and layout-12's own route had most of its markers there after the
-  second pass (8,471 of 13,831). Slew, setup and hold repair at the top
-  need a wider west region or a lower placement density in it, that is,
-  the top again from its floorplan.
-- Top slew and load: no top stage repairs them, and sign-off reads 1,055
-  pins over the slew limit at SS (worst 576 ps, placement buffers and x1
-  port registers on the host write data) and 11 drivers over the load
-  limit; host0_rsp_valid meets logic with no buffer. The repair stalled the
-  detailed route wherever it was tried: in the global-route stage
-  (layout-11) and on the routed top (layout-13, 577 buffers, most where the
-  west region and the row channel are already the most crowded). A repair
-  in the tree stage with a 30% slew margin (1,284 buffers) left 55 pins
-  over at global routing in a scratch run, not routed.
-- Top timing (layout-12, sign-off): setup -117.0 ps at SS on 1,735
-  endpoints, from u_port0.head_valid (the west port's select of its write
-  data onto every bank) into u_chan_bank3_req.data_out, and from u_bank1's
-  response into u_port0.slot_data (-102.0 ps); output setup -39.1 ps
-  (host0_req_ready); hold -22.5 ps at FF on 102 endpoints, the index SRAM's
-  write data from u_miss, -7.4 ps at TT, -1.9 ps at SS. The repair round
-  without slew repair (layout-14) read +5.1 ps and +0.05 ps on its
-  estimate, but its route ended at 6,979 markers.
-- Both repair-round routes, and the round tried on layout-12, stopped on
-  DRT-1231 (no access point) on the SE pins of u_port0.slot_data[506] and
-  u_chan_bank0_vict.data_out[170] 60% into their first pass; the retry in
-  the same session took those nets' wires off and resumed from the stopped
-  pass's markers (6,979 in layout-14). Whether a retry in a new session,
-  or those nets rerouted before the route, converges is not known.
-- The top's route leaves one marker, an M2 spacing between breq_wdata[787]
-  and u_bank3's abstract at x 233.7 um, which sign-off's routing check
-  reports.
-- Top clock pin slew 77.2 ps at TT on 28 of 9,723 pins (limit 60 ps), on
-  leaf nets whose wire sets the slew; the repair round's leaf splits were
-  not carried through a converged route.
-- The codec's ECO route ends with 173 router markers (M1 and M2 spacing on
-  its west half, kept through all 64 passes), which sign-off's drc and lvs
-  do not find; the bank's round, which swaps no clock cells, ends clean.
-  Not traced.
+- Run layout-15's detailed route converges slowly: 41,013 markers after
+  the first pass (layout-12: 44,763), 13,474 after the second, then 3,377,
+  2,277 and 932 after the twelfth (layout-12: 37). It had not ended when
+  this revision was written, so its timing after routing, its sign-off run
+  and the repair round on it are not known. Where its markers lie is not
+  known either, since the route writes its report only at its end.
+- Top timing at global routing (layout-15): setup -53.0 ps, from the
+  distributed reset into the unit root gates (commit 68970b0 gives them a
+  reset copy), scan_out[7] in func mode (-38.0 ps), the crossbar's grant
+  into host0_req_ready (-28.8 ps; now registered), the board write ready
+  into u_dram's gates (-25.3 ps) and host0_req_valid into bank 3's wake
+  (-19.9 ps). The changes of commit 68970b0 are not yet laid out. At
+  sign-off the layout-12 top read setup -117.0 ps and hold -22.5 ps at FF
+  (the index SRAM's write data, now given 30 ps more hold margin).
+- Top slew and load at sign-off (layout-12): 1,055 pins and 11 drivers;
+  whether layout-15's 10 pins at global routing hold through its route is
+  not known.
+- The route marker of layout-12 (breq_wdata[787] against u_bank3) and its
+  clock pin slew (77.2 ps at TT on 28 pins; layout-15's leaves are smaller)
+  stand until a top is routed and signed off again.
+- Clock skew across the hierarchy 145.9 ps flat at SS (layout-12). At
+  layout-15's tree stage the spread on the placement estimate was 113.9 ps,
+  with the top registers' own window 90 ps wide and each partition's view
+  88 ps wide, so the pins must land within about 10 ps of each other and of
+  the top registers' window.
+- Idle power 14.16% of the workload's on the final netlists of layout-12
+  (limit 14%). 40.5% of the idle power came from the bank queue's free
+  entry, which loaded the request pins in every cycle; qualified with the
+  registered wake, the entry's gate stays shut when idle, which takes about
+  3.19 mW off the 7.87 mW (about 8.6%, estimated from the per-instance
+  power). The bank built with that change (run layout-16) fails its clock
+  pin slew at TT (98.4 ps on 49 queue registers) and keeps one M4 short at
+  a data SRAM, so the change is not in the tree yet.
+- Both repair-round routes on layout-12 stopped on DRT-1231 (no access
+  point) on the SE pins of u_port0.slot_data[506] and
+  u_chan_bank0_vict.data_out[170]; not tried on layout-15.
 - The codec's global-route stage takes 109 minutes; its hold repair finds
   689 endpoints and routes again after each move.
-- Clock skew across the hierarchy 145.9 ps flat at SS (limit 100 ps;
-  layout-12). Routed, u_bank2's clock pin arrives about 60 ps before the
-  other banks' (350.3 against 410 to 415 ps at SS) and the codec's 33 ps
-  before, where the tree had balanced them within 13 ps on its estimates.
-- Idle power 14.16% of the workload's on the final netlists of layout-12
-  (limit 14%; own check; layout-8: 13.92%).
 - Own flat timing on the final databases of layout-12 fails at every corner
-  (setup -125.8 ps, hold -1.9 ps and skew 145.9 ps at SS; hold -22.5 ps and
-  skew 114.1 ps at FF), and in shift mode OpenSTA gives 28,974 clock pins
-  behind clock gates no arrival.
+  and in both modes (setup -125.8 ps, hold -1.9 ps and skew 145.9 ps at SS;
+  hold -22.5 ps and skew 114.1 ps at FF).
+- At 869.6 ps the layout-12 top's failing paths hold 20.27% of its cells,
+  four times the ECO's 5%, so netlist freeze is not declared.
 - Frame-store slots are never freed (a stated capacity limit with SLOT_WAIT).
 - Mutants that no test catches, each because it changes no output that the
   specification defines: at the top the APB settle count after an APB reset,
