@@ -126,7 +126,10 @@ simulation check in the queue fails any request that comes without it; the
 Grumium-CFC Interface, section 8, now states that rule for breq_wake. A
 broken top that drops port 1's wakes makes that check fail in every bench
 run. Taking the entry's 3.19 mW out of the idle figure gives about 8.6%.
-The bank rebuilt with the change is run layout-16 (section 6).
+The bank rebuilt with the change is run layout-16 (section 6). The own
+check on its final netlists, with the layout-12 top and the layout-11 codec
+(the bank's pins are unchanged), reads 4.577 mW idle against 55.903 mW
+under the workload, 8.19%, with 0.335 mW idle in each bank.
 
 Left alone: beat_data in the codec (0.36 mW, with its tree 0.5 to 0.7 mW),
 which would need a codec rebuild, and the balance chains ahead of the top's

@@ -73,7 +73,7 @@ final figures from run layout-12 (`runs/tenth_layout.rst`, flow of commit
 | Slew and load, top | Liberty and SDC limits | 1,055 pins over the slew limit and 11 over the load limit at sign-off (layout-12); 10 pins over the slew limit at global routing (layout-15, slew repaired after the tree with a 30% margin) | layout-12, layout-15 |
 | Line and branch coverage | 90% each | top 98.8% / 98.8%, bank 99.2% / 99.2%, codec 100% / 100% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20 at the top; passed at each partition | sign-off mutants |
-| Idle power, summed IR drop | 14%, 2.5% | 14.16%, over the limit (own check; layout-8: 13.92%); summed drop 1.504% on VDD and 1.328% on VSS (own check, over the top's whole run in place) | layout-12 |
+| Idle power, summed IR drop | 14%, 2.5% | 14.16%, over the limit (own check; layout-8: 13.92%); 8.19% with the bank of run layout-16, whose queue change is not in the tree; summed drop 1.504% on VDD and 1.328% on VSS (own check, over the top's whole run in place) | layout-12, layout-16 |
 | APB clock, ECO to 1.15 GHz | specification | not measured yet | none |
 
 ## Margin at 1.15 GHz
@@ -340,8 +340,10 @@ Open, with figures in `signoff/pending`:
   (limit 14%). 40.5% of the idle power came from the bank queue's free
   entry, which loaded the request pins in every cycle; qualified with the
   registered wake, the entry's gate stays shut when idle, which takes about
-  3.19 mW off the 7.87 mW (about 8.6%, estimated from the per-instance
-  power). The bank built with that change (run layout-16) fails its clock
+  3.19 mW off the 7.87 mW. Measured with the own check on the layout-16
+  bank's final netlists and the layout-12 top, idle power is 4.577 mW
+  against 55.903 mW, 8.19% (each bank 0.335 mW idle, was about 1.16 mW).
+  The bank built with that change (run layout-16) fails its clock
   pin slew at TT (98.4 ps on 49 queue registers) and keeps one M4 short at
   a data SRAM, so the change is not in the tree yet.
 - Both repair-round routes on layout-12 stopped on DRT-1231 (no access
