@@ -168,8 +168,9 @@ sequence below is run after every core reset and before any host traffic.
 7. Write CTRL with ENABLE = 1 (0x1). STATUS.READY then reads 1 and the host
    ports open.
 
-The bases must not change while ENABLE is 1 or traffic is in flight. A reset
-of the APB domain alone leaves the registers and the cache as they are.
+CLEAR is written only in the start-up sequence after a core reset. The bases
+must not change while ENABLE is 1 or traffic is in flight. A reset of the APB
+domain alone leaves the registers and the cache as they are.
 
 6 Capacity and SLOT_WAIT
 ========================
@@ -179,10 +180,11 @@ it returns to all zeros and reuses it later. The frame store therefore holds at
 most 2^18 - 1 distinct frames that were written back nonzero since the last
 core reset, which is 32 MB per channel.
 
-When NEXT_SLOT passes SLOT_LIMIT, STATUS.SLOT_WAIT reads 1 and the writeback
-waits. Once slot 0x3FFFF has been taken, NEXT_SLOT reads 0 and every writeback
-that needs a slot waits in the same way. Hits go on, and misses wait once they need a writeback buffer. Software
-must poll STATUS for SLOT_WAIT and then do one of the following:
+When NEXT_SLOT passes SLOT_LIMIT, STATUS.SLOT_WAIT reads 1, and the next
+writeback that needs a slot waits, and every writeback behind it. Once slot
+0x3FFFF has been taken, NEXT_SLOT reads 0 and writebacks wait in the same way.
+Hits go on, and misses wait once they need a writeback buffer. Software must
+poll STATUS for SLOT_WAIT and then do one of the following:
 
 - If SLOT_LIMIT is below 2^18 - 1 and more board memory can be given to the
   frame store, raise SLOT_LIMIT. The writeback then resumes.

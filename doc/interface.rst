@@ -88,8 +88,9 @@ apb_pslverr   out  1      transfer ends with an error, valid with apb_pready
 
 A request is taken at a rising core_clk edge with req_valid and req_ready both
 high. req_ready never depends on req_valid in the same cycle, and the host must
-hold the request unchanged while req_valid is high and req_ready low. Each port
-can take one request per cycle. The address is split as follows.
+hold the request unchanged while req_valid is high and req_ready low. The host
+may lower req_valid before its request is taken. Each port can take one
+request per cycle. The address is split as follows.
 
 ========  ===============================================
 Bits      Field
@@ -213,12 +214,13 @@ CLEAR_BEATS  [25:0]   CLEAR_BEATS  RW      0x2000000  index beats that a clear w
 ===========  =======  ===========  ======  =========  =========================================================
 
 A clear writes CLEAR_BEATS zero beats from INDEX_BASE and walks the index
-cache again. A write of 0x3 with ENABLE at 0 starts the clear and sets ENABLE,
+cache again. CLEAR is written only in the start-up sequence after a core
+reset. A write of 0x3 with ENABLE at 0 starts the clear and sets ENABLE,
 and the host ports open when CLEAR_BUSY falls. A CLEAR written during the
 walks after core reset is taken, and it restarts the index-cache walk as the
 clear's walk. STATUS reads 0x2 during the walks after core reset and 0x0 after
-them. Once NEXT_SLOT reads 0, every later writeback that needs a slot waits
-with SLOT_WAIT set.
+them. Once NEXT_SLOT reads 0, the next writeback that needs a slot waits, and
+every writeback behind it, with SLOT_WAIT set.
 
 4.2 Transfers
 -------------
@@ -302,26 +304,33 @@ when both have been taken and neither response has been taken.
        frame, and a write is applied over it.
    * - Misses in two or more banks
      - cfc_miss serves one miss at a time and picks the waiting banks in
-       round-robin order, so the later miss waits. Hits go on in every bank,
-       and up to two writebacks overlap with the misses.
+       round-robin order, so the later miss waits. It picks the first waiting
+       bank at or after a pointer that starts at bank 0 after reset and moves
+       to the bank after each one picked. Hits go on in every bank, and up to
+       two writebacks overlap with the misses.
    * - A miss to a frame whose writeback is not yet accepted
      - The miss waits until the last frame beat and the index beat of the
        writeback are accepted, and reads in a later cycle. Two writebacks of
        one frame therefore never overlap.
    * - A miss with a dirty victim while both writeback buffers are busy
-     - The miss waits for a free writeback buffer.
+     - The miss waits for a free writeback buffer, and every later miss, in
+       any bank, waits behind it.
    * - A write to a clean frame
-     - The dirty bit is written in the tag row, and the other way in that row
-       keeps its bits. The next request of that bank waits one cycle unless
-       it is to the same set.
+     - The dirty bit is written in the tag row two cycles after the write is
+       issued, and the other way in that row keeps its bits. A request that would issue in that cycle
+       (the second behind the write, when they are back to back) waits one
+       cycle, unless it is to the set of the request just ahead of it, whose
+       tag row it reuses.
    * - Writes to two ways of one tag row, back to back
      - Both dirty bits are kept, because each row write takes the newest row.
    * - A partial write
      - Read-modify-write, one cycle longer than a full write.
    * - NEXT_SLOT exceeds SLOT_LIMIT
-     - The writeback waits with SLOT_WAIT set until SLOT_LIMIT is raised.
-       Misses that need a writeback buffer and misses to the waiting frames
-       wait too, and hits go on.
+     - The writeback waits with SLOT_WAIT set until SLOT_LIMIT is raised, and
+       the other buffer's writeback waits behind it, whether it needs a slot
+       or not. A miss that needs a writeback buffer or is to a waiting frame
+       waits too, and every later miss, in any bank, waits behind it. Hits
+       go on.
    * - rsp_ready held low
      - Responses stay in the port's 8 slots, and req_ready falls when all 8
        are in use. The other port goes on.
@@ -377,11 +386,6 @@ on traffic that is already running is given below.
        once the walks have ended and no clear runs.
    * - CLEAR while ENABLE reads 1 or a clear runs
      - Ignored. The ENABLE bit of the same write is taken.
-   * - CLEAR with requests or writebacks still in flight
-     - The RTL does not hold the clear back. The index walk holds every
-       lookup back until it ends, but an index beat queued before the clear
-       may be written before or after the clear beats of its row, so a clear
-       is started only after the traffic has drained.
    * - INDEX_BASE or STORE_BASE
      - Each board address is computed from the register when its miss,
        writeback or clear computes it, so a change with traffic in flight
@@ -390,7 +394,8 @@ on traffic that is already running is given below.
    * - SLOT_LIMIT
      - Compared with NEXT_SLOT in every cycle. Raised to NEXT_SLOT or above,
        it releases a waiting writeback at the next edge. Lowered below it, the
-       next writeback that needs a slot waits. Slots already taken are kept.
+       next writeback that needs a slot waits, and every writeback behind
+       it. Slots already taken are kept.
    * - CLEAR_BEATS
      - Read when a clear starts. A write during a clear applies to the next
        clear.
@@ -447,8 +452,8 @@ outcome of each reset is given below.
 
 An APB transfer ends as follows around a core reset alone:
 
-- A core reset that falls about 4 or more apb_clk cycles before a transfer
-  would end makes it end with apb_pslverr and apb_prdata 0. A later one may
+- A core reset that falls before the second apb_clk edge after a transfer's
+  setup edge makes it end with apb_pslverr and apb_prdata 0. A later one may
   let it complete normally, because the core side has already done the
   access.
 - The APB side sees core_rst_n through a two-stage synchronizer, 2 to 3

@@ -49,9 +49,12 @@ codec    cfc_lane (x LANES)        bitmap select or base plus delta
 codec    cfc_comp, cfc_wb_stage    class choice and packing, two 64x256 writeback SRAMs
 =======  ========================  ======================================================================
 
-A bank is four-way set associative by 32 sets, with PLRU replacement (an
-invalid way first). It is write-back and blocking, and serves one miss at a
-time while the other banks go on serving hits. Requests younger than a miss
+A bank is four-way set associative by 32 sets. Replacement takes the
+lowest-numbered invalid way, and otherwise the way named by a tree pseudo-LRU
+of three bits per set (one for the halves, one within each half), which every
+hit and fill points away from the way that it used. A bank is write-back and
+blocking, and serves one miss at a time while the other banks go on serving
+hits. Requests younger than a miss
 are cancelled and replayed in order after the fill. The ports, registers and
 protocols are given in the Grumium-CFC Interface.
 
@@ -166,8 +169,9 @@ Class    First half   Second half
 
 A writeback of class 0 keeps the frame's slot (possibly 0) and writes no frame
 beats. Any other class with slot 0 takes NEXT_SLOT, which then counts up. When
-NEXT_SLOT exceeds SLOT_LIMIT the writeback waits with STATUS.SLOT_WAIT set until
-software raises SLOT_LIMIT. Slots are never freed. Every writeback writes its
+NEXT_SLOT exceeds SLOT_LIMIT the next writeback that needs a slot waits, and
+every writeback behind it, with STATUS.SLOT_WAIT set until software raises
+SLOT_LIMIT. Slots are never freed. Every writeback writes its
 index entry to the index cache and, as one beat with four byte strobes, to the
 table. A lookup that finds class 0 or slot 0 fills zeros without a board read.
 A miss waits until any writeback of its frame is accepted and then reads a
@@ -218,8 +222,10 @@ cycle for cycle.
 The way is registered after the compare because a netlist
 frozen at 1.10 GHz must reach 1.15 GHz by sizing alone (section 8.3). A write
 hit to a clean frame writes its dirty bit into the single-port tag SRAM. The
-next request then reuses the held row if it is to the same set, and otherwise
-waits one cycle. A partial write reads the word first and costs one more cycle.
+dirty bit is written in the tag row two cycles after the write is issued. A
+request that would issue in that cycle (the second behind the write, when they
+are back to back) waits one cycle, unless it is to the set of the request just
+ahead of it, whose tag row it reuses. A partial write reads the word first and costs one more cycle.
 
 A fill passes cfc_dram, cfc_miss, the codec and the bank, with the pin-to-pin
 counts given in the Grumium-CFC Interface, section 7. Counted from the edge
@@ -920,9 +926,10 @@ M8   Every index-cache read, the lookup of a victim's old slot included, compare
 M9   The writeback looks up the victim's old slot, which the bank does not carry. A table    none
      read for it does not refill the index cache.
 M10  Class 0 keeps the old slot, possibly 0, and writes {0, old slot} without frame beats.   KEEP_SLOT
-M11  Any other class with old slot 0 takes NEXT_SLOT while NEXT_SLOT <= SLOT_LIMIT, and      none
-     otherwise waits with its buffer and sets SLOT_WAIT. The compare is made every cycle,
-     and two trackers never take one slot.
+M11  Any other class with old slot 0 takes NEXT_SLOT while NEXT_SLOT <= SLOT_LIMIT.        none
+     Otherwise the next writeback that needs a slot waits, and every writeback behind it,
+     and SLOT_WAIT is set. The compare is made every cycle, and two trackers never take one
+     slot.
 M12  A lookup that misses the index cache reads the table and may refill the row over the    none
      entry of a writeback not yet accepted, which M4 and M6 make safe.
 M13  A fill buffer is reserved when its frame read is issued and freed at dec_done, and the  none
