@@ -129,6 +129,73 @@ proc access_nets {message} {
   return [dict values $nets]
 }
 
+# Loads whose routed slew at SS stands within ECO_SLEW_MARGIN_PCT of its
+# limit, at a level that sets it. The bank's input nets reach the eight queue
+# entries through one buffer each, and one of them read 322 ps at sign-off
+# against 320 ps (run layout-17) after the repairs, which only resize.
+proc slew_short_loads {} {
+  if {![info exists ::env(ECO_SLEW_MARGIN_PCT)]} { return {} }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_count 200
+  set text [sta::redirect_string_end]
+  set loads {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(} $line -> name limit slew]} { continue }
+    if {$slew < $limit * (1 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)} { continue }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} { continue }
+    lappend loads $pin
+  }
+  return $loads
+}
+
+# Each net with such a load gets a repeater halfway between its driver and
+# its far loads (those over half the farthest load's distance away), which
+# then drives them. The resizer's own buffering stops inside the incremental
+# global route (RSZ-0074).
+proc slew_repeaters {loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach pin $loads {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} { dict set nets [$net getName] $pin }
+  }
+  set count 0
+  dict for {name pin} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { continue }
+    lassign [$driver getAvgXY] found x_driver y_driver
+    set far 0
+    set sinks {}
+    foreach sink [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $sink] getAvgXY] found x y
+      set distance [expr {abs($x - $x_driver) + abs($y - $y_driver)}]
+      lappend sinks [list $sink $x $y $distance]
+      if {$distance > $far} { set far $distance }
+    }
+    set pins {}
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach sink $sinks {
+      lassign $sink sink x y distance
+      if {$distance < $far / 2.0} { continue }
+      lappend pins $sink
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+    set x_mid [expr {($x_driver + $x_sum / [llength $pins]) / 2.0 / $dbu}]
+    set y_mid [expr {($y_driver + $y_sum / [llength $pins]) / 2.0 / $dbu}]
+    while {[$block findInst eco_slew_$count] ne "NULL"} { incr count }
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $pins -location [list $x_mid $y_mid] \
+      -buffer_name eco_slew_$count -net_name net_eco_slew_$count
+    puts [format "Repeater eco_slew_%d at (%.1f, %.1f) um for %d of %d loads of %s" $count $x_mid $y_mid \
+      [llength $pins] [llength $sinks] [$net getName]]
+    incr count
+  }
+}
+
 proc eco_round {round} {
   set block [ord::get_db_block]
   set ::before [dict create]
@@ -154,6 +221,7 @@ proc eco_round {round} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::spef
   }
+  slew_repeaters [slew_short_loads]
 
   # Sizing, Vt swap and pin swap for setup: new buffers would be estimated
   # from the router's partial routes of this session (RSZ-0074). Buffer
@@ -245,8 +313,8 @@ extract_and_read
 lassign [eco_figures routed] setup_wns setup_tns hold_wns hold_tns
 
 # Repair rounds while setup misses or stands within the margin, hold misses,
-# route markers or, where PORT_SKEW_TARGET_PS is set, late port registers
-# remain, as many as ECO_ROUNDS asks for (the partitions' make rules ask for
+# route markers or, where PORT_SKEW_TARGET_PS or ECO_SLEW_MARGIN_PCT is set,
+# late port registers or loads near their slew limit remain, as many as ECO_ROUNDS asks for (the partitions' make rules ask for
 # one, the top none)
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 0}]
 set markers [expr {[file exists $reports_dir/5_4_route_drc.rpt] ?
@@ -255,7 +323,8 @@ proc ports_late {} {
   return [expr {[info exists ::env(PORT_SKEW_TARGET_PS)] &&
                 [llength [late_port_registers $::env(PORT_SKEW_TARGET_PS)]]}]
 }
-for {set round 1} {$round <= $rounds && ($setup_wns < $setup_margin || $hold_wns < 0 || $markers || [ports_late])} {incr round} {
+for {set round 1} {$round <= $rounds && ($setup_wns < $setup_margin || $hold_wns < 0 || $markers || [ports_late] ||
+                                          [llength [slew_short_loads]])} {incr round} {
   set markers 0
   if {![eco_round $round]} { break }
   extract_and_read

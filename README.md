@@ -417,7 +417,7 @@ for the protocol models (Debian package, installed by hand for `make model`).
 | `make model` | model-checks both protocol models (outside CI) |
 | `make bank-place`, `codec-place`, `top-place` | one level's flow up to placement; each stage has its own target |
 | `make bank-paths`, `codec-paths` | the budgeted paths at 869.6 ps on the placed database |
-| `make bank-layout`, `codec-layout` | a partition from placement to GDS and views: `-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds`, `-abstract` (`ECO_ROUNDS=N` sets the ECO stage's repair rounds, each of which routes again the nets on new or resized cells; one at each partition by default) |
+| `make bank-layout`, `codec-layout` | a partition from placement to GDS and views: `-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds`, `-abstract` (the ECO stage's settings per partition, among them its repair rounds, stand in `flow/Makefile.inc`; each round routes again the nets on new or resized cells) |
 | `make check-gds-fails` | the GDS via check on the bank's GDS with its vias taken out, which must fail |
 | `make top-layout` | the top from placement to GDS: `top-stitch`, `-cts`, `-grt`, `-route`, `-eco`, `-final`, `-timing`, `-gds` (the routed partitions' views by default; `TOP_ROUTE_ITERATIONS=N` caps the detailed route, 10 in run layout-8; `TOP_REPAIR=1` adds the repair round to `top-eco`, and `TOP_SLEW_REPAIR=1` slew and load repair to it) |
 | `make signoff` | every level to GDS, then the sign-off command at each level and the own checks |
