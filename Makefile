@@ -50,6 +50,7 @@ ci:
 ci-function:
 	$(MAKE) bench
 	$(MAKE) own-xreset own-xreset-fails
+	$(MAKE) bench-fill-fails
 	$(MAKE) mutants
 
 ci-layout: bank-place bank-check check-floorplan-fails codec-synth top-synth
@@ -82,5 +83,6 @@ signoff: bank-layout codec-layout top-layout
 -include flow/Makefile.inc
 -include flow/grumium_cfc/rules.mk
 -include scripts/Makefile.inc
+-include tb/Makefile.inc
 -include flow/rev1150.mk
 -include flow/handoff.mk

@@ -430,11 +430,10 @@ outcome of each reset is given below.
        cleared and every dirty frame is dropped. Requests whose response has
        not been taken by the third edge get no response. The frame store is
        discarded and NEXT_SLOT restarts at 1, so software clears the index
-       table with CTRL.CLEAR before ENABLE. req_ready and rsp_valid are low,
-       the cache issues no board request, and dram_rd_data_ready is low from
-       the fourth edge. req_ready and rsp_valid fall after the third core_clk
-       edge of the reset, one edge ahead of the first edge that resets the
-       top. A request taken at the first three edges is dropped with the
+       table with CTRL.CLEAR before ENABLE. req_ready, rsp_valid,
+       dram_rd_req_valid, dram_wr_valid and dram_rd_data_ready fall after
+       the third core_clk edge of the reset, so they are low when sampled at
+       the fourth edge, the first edge that resets the top. A request taken at the first three edges is dropped with the
        others and gets no response, and a response taken at those edges is
        delivered. The APB domain runs on.
    * - apb_rst_n
@@ -562,12 +561,11 @@ The testbench counts the hit latency from the request edge to the first edge
 at which it samples rsp_valid high, less one, which is 2 + 5 + 1 - 1 = 7
 cycles. The fill latency is counted from the staging write of the last beat
 (the staged frame) to the first bank data write, 2 + 5 + 1 + 1 = 9 cycles. The
-testbench measures a miss at the top ports, from the edge that takes the last
-read beat to the edge before the one at which it samples rsp_valid of the
-missed read high, which is 16 at LANES = 8. It subtracts the 2 edges from the
-taken beat to the staged frame, the 4 edges from the last fill write to the
-response and FILL_PARTS - 1 for the other fill parts. The fill cycles per
-frame are FILL_PARTS = 16/LANES, with LANES read from the ID register.
+testbench takes it from the SRAM models, which record the core_clk cycle of
+every write at the macro pins, as the cycles from a fill's last write into the
+codec's fill staging SRAMs to its first write into the bank's data SRAMs, and
+counts the fill cycles per frame from that first data SRAM write to the fill's
+last, both included, which is 16/LANES.
 
 8 Partition ports
 =================

@@ -805,7 +805,8 @@ test=order          round-robin order, requests that meet on one word, R2 and R4
 test=slots          a small SLOT_LIMIT, SLOT_WAIT, then resume after SLOT_LIMIT is raised
 test=wake           each kind of work into idle units after long idle periods
 test=core_reset     core reset alone in mid-traffic and in every APB cycle, at its minimum length,
-                    and CTRL.CLEAR written while the index walk after reset runs
+                    with a board read request or write beat held back, every port pin low at
+                    the fourth edge, and CTRL.CLEAR written while the index walk after reset runs
 test=apb_reset      APB reset alone in mid-traffic and in every APB cycle, and both resets together
 test=findings       the counterexamples of the two protocol models
 ==================  ==================================================================================

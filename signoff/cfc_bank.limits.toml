@@ -36,7 +36,7 @@ uncertainty_ns = [0.008, 0.3]
 # Outline, fixed at RTL freeze
 # ------------------------------------------------------------------
 
-# Bank die of 168.048 x 101.520 um
+# Bank die of 168.048 x 101.520 um (17,060.233 um2)
 [[goal]]
 figure = "die_width_um"
 max    = 168.048
@@ -47,4 +47,4 @@ max    = 101.520
 
 [[goal]]
 figure = "die_area_um2"
-max    = 17060.23
+max    = 17060.24

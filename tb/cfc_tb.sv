@@ -38,12 +38,9 @@ module cfc_tb;
   localparam real APB_PERIOD_NS     = 10.0;
   localparam int  INDEX_WALK_CYCLES = 2048;
 
-  // Fill chain counts (Interface, section 7), used to turn the pin-level fill
-  // interval into the fill figures: the last board beat is written into
-  // staging 2 edges after it is taken, and the replayed response follows the
-  // last fill write by 4 edges as this bench counts, besides FILL_PARTS - 1.
-  localparam int FILL_STAGE_CYCLES = 2;
-  localparam int FILL_TAIL_CYCLES  = 4;
+  // Fill latency limit (Specification, section 2); the fill cycles per frame
+  // are held to 16/LANES, with LANES read from the ID register
+  localparam int FILL_LATENCY_MAX = 11;
 
   // Hit latency (Specification, section 4), response slots per port
   // (Interface, section 2) and credits per bank (Specification, section 1)
@@ -58,6 +55,7 @@ module cfc_tb;
   localparam int FILLER_TAG       = 20;
   localparam int FAR_TAG [2]      = '{'h0AAA0, 'h15550};
   localparam int IDLE_CYCLES      = 1500;
+  localparam int HELD_RESETS      = 24;
 
   // ==========================================================================
   // Clocks and resets
@@ -303,6 +301,59 @@ module cfc_tb;
     .pready  (apb_pready),
     .pslverr (apb_pslverr)
   );
+
+  // ==========================================================================
+  // Ports at the fourth core_clk edge of a core reset
+  // ==========================================================================
+
+  // The logic behind every port is in reset by the fourth rising core_clk
+  // edge after core_rst_n falls, counting the first edge that samples it low,
+  // and no port takes a transfer then (Interface, section 6.1). Once a run
+  // arms this, each of its core resets is counted, with the pins that could
+  // offer or take a transfer sampled at that edge, and whether a board read
+  // request or write beat was offered at the first edge of the reset.
+  localparam int    RESET_PINS = 7;
+  localparam string RESET_PIN_NAMES [RESET_PINS] = '{
+    "host0_req_ready", "host0_rsp_valid", "host1_req_ready", "host1_rsp_valid",
+    "dram_rd_req_valid", "dram_rd_data_ready", "dram_wr_valid"};
+
+  bit reset_pins_armed   = 0;
+  int reset_low_edges    = 0;
+  int reset_pins_resets  = 0;
+  int reset_read_waiting = 0;
+  int reset_write_waiting = 0;
+  int reset_pins_high [RESET_PINS] = '{default: 0};
+
+  always @(posedge core_clk) begin
+    logic [RESET_PINS-1:0] pins;
+    if (core_rst_n !== 1'b0) begin
+      reset_low_edges = 0;
+    end else begin
+      reset_low_edges++;
+      pins = {dram_wr_valid, dram_rd_data_ready, dram_rd_req_valid, host1_rsp_valid, host1_req_ready,
+              host0_rsp_valid, host0_req_ready};
+      if (reset_pins_armed && reset_low_edges == 1) begin
+        reset_read_waiting += (dram_rd_req_valid === 1'b1) ? 1 : 0;
+        reset_write_waiting += (dram_wr_valid === 1'b1) ? 1 : 0;
+      end
+      if (reset_pins_armed && reset_low_edges == 4) begin
+        reset_pins_resets++;
+        for (int pin = 0; pin < RESET_PINS; pin++) begin
+          reset_pins_high[pin] += (pins[pin] !== 1'b0) ? 1 : 0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cycle numbers of SRAM writes
+  // ==========================================================================
+
+  // The SRAM models record the writes at their pins with this cycle number
+  // (cfc_sram_writes), away from the rising edges at which they write
+  always @(negedge core_clk) begin
+    cfc_sram_writes::cycle++;
+  end
 
   // ==========================================================================
   // Run control
@@ -1011,9 +1062,11 @@ module cfc_tb;
       logic [27:0] frame_number;
       int          lat_min;
       int          lat_max;
-      int          parts;
       int          interval;
-      int          fill_max;
+      int          fill_latency;
+      int          fill_cycles;
+      int          fill_latency_max;
+      int          fill_cycles_max;
       int          start_count [2];
       int          end_count [2];
       int          window;
@@ -1035,7 +1088,6 @@ module cfc_tb;
         preload(cold[cls], make_frame(cls));
       end
       setup(SLOT_MAX, 1);
-      parts = 16 / lanes;
 
       // Warm every bank, then make every frame dirty
       for (int b = 0; b < 4; b++) begin
@@ -1070,19 +1122,46 @@ module cfc_tb;
       end
       $display("FIGURE hit_latency_cycles %0d", lat_max);
 
-      // Fill latency from the last board beat to rsp_valid of the missed read, less the fixed chain
-      fill_max = 0;
+      // Fill figures, from the cycles of the writes at the SRAM macro pins,
+      // which the SRAM models record (cfc_sram_writes), as these pins stand
+      // in the RTL and in every netlist. The staged frame is the write of the
+      // last board beat into the codec's fill staging SRAM itself, and the
+      // fill latency runs from it to the first write of the fill into the
+      // bank's data SRAMs. The fill cycles per frame run from the fill's
+      // first data SRAM write to its last, both counted. Each read misses
+      // alone on a frame of a fresh set, so every data SRAM write before its
+      // response belongs to the fill, which writes all 16 words of the frame.
+      fill_latency_max = 0;
+      fill_cycles_max = 0;
       for (int cls = 1; cls <= 7; cls++) begin
+        cfc_sram_writes::clear();
         read(0, cold[cls], 0);
         drain("fill read");
-        interval = int'(host0.last_valid_cycle - 1 - board.last_beat_cycle);
-        $display("fill of a class %0d frame: rsp_valid %0d cycles after the last board beat", cls, interval);
-        interval = interval - FILL_STAGE_CYCLES - FILL_TAIL_CYCLES - (parts - 1);
-        fill_max = (interval > fill_max) ? interval : fill_max;
+        if (cfc_sram_writes::stage_count != class_beats(cls) || cfc_sram_writes::data_count != 16
+            || cfc_sram_writes::stage_last >= cfc_sram_writes::data_first) begin
+          fail($sformatf("fill of a class %0d frame: %0d fill staging writes, %0d data SRAM writes of 64 bits, %s",
+                         cls, cfc_sram_writes::stage_count, cfc_sram_writes::data_count,
+                         "expected one for each board beat, 16, and the data writes after the staging"));
+          continue;
+        end
+        fill_latency = int'(cfc_sram_writes::data_first - cfc_sram_writes::stage_last);
+        fill_cycles = int'(cfc_sram_writes::data_last - cfc_sram_writes::data_first) + 1;
+        $display("fill of a class %0d frame: first data SRAM write %0d cycles after the staged frame, %s %0d cycles",
+                 cls, fill_latency, "data SRAM writes over", fill_cycles);
+        fill_latency_max = (fill_latency > fill_latency_max) ? fill_latency : fill_latency_max;
+        fill_cycles_max = (fill_cycles > fill_cycles_max) ? fill_cycles : fill_cycles_max;
         core_wait(5);
       end
-      $display("FIGURE fill_latency_cycles %0d", fill_max);
-      $display("FIGURE fill_cycles_per_frame %0d", parts);
+      $display("FIGURE fill_latency_cycles %0d", fill_latency_max);
+      $display("FIGURE fill_cycles_per_frame %0d", fill_cycles_max);
+      if (fill_latency_max > FILL_LATENCY_MAX) begin
+        fail($sformatf("fill_latency_cycles %0d, over the %0d cycles of the Specification, section 2",
+                       fill_latency_max, FILL_LATENCY_MAX));
+      end
+      if (fill_cycles_max > 16 / lanes) begin
+        fail($sformatf("fill_cycles_per_frame %0d, over 16/LANES = %0d of the Specification, section 2",
+                       fill_cycles_max, 16 / lanes));
+      end
 
       // Sustained hits, one request a cycle on each port, the ports two banks apart
       workload_start_ns = $realtime;
@@ -1922,6 +2001,7 @@ module cfc_tb;
 
       make_pool(5, 1, 6, 50);
       setup();
+      reset_pins_armed = 1;
       host0.ready_percent = 70;
       board.request_percent = 60;
       board.write_percent = 60;
@@ -2009,6 +2089,8 @@ module cfc_tb;
         setup();
         check_pool();
       end
+      held_transfer_resets();
+      check_pool();
       final_checks();
 
       // Transfer length without resets
@@ -2075,7 +2157,72 @@ module cfc_tb;
       clear_during_walks();
       check_pool();
       final_checks();
+      reset_pins_armed = 0;
+      reset_pin_checks();
     endtask
+
+    // Core resets at the minimum length, each falling between two core_clk
+    // edges while the board holds back a read request (even rounds) or a
+    // write beat (odd rounds) amid traffic with misses and dirty victims
+    static task automatic held_transfer_resets();
+      int waited;
+      bit held;
+      int found;
+      found = 0;
+      for (int round = 0; round < HELD_RESETS; round++) begin
+        host0.ready_percent = 100;
+        board.request_percent = 15;
+        board.write_percent = 15;
+        board.latency_max = 8;
+        traffic_stop = 0;
+        fork
+          random_traffic(0, 100000, 30, 30, 0);
+          random_traffic(1, 100000, 30, 30, 0);
+          begin
+            core_wait(20);
+            waited = 0;
+            do begin
+              @(posedge core_clk);
+              waited++;
+              held = (round % 2 == 0) ? board.request_held : board.write_held;
+            end while (!held && waited < 5000);
+            if (!held) begin
+              fail($sformatf("reset round %0d: the board held no %s within %0d cycles", round,
+                             (round % 2 == 0) ? "read request" : "write beat", waited));
+            end
+            found += held ? 1 : 0;
+            traffic_stop = 1;
+            core_reset_assert();
+          end
+        join
+        host0.drop_queue();
+        host1.drop_queue();
+        core_reset_release(core_reset_cycles);
+        board.request_percent = 100;
+        board.write_percent = 100;
+        board.latency_max = 1;
+        setup();
+      end
+      $display("%0d core resets with a board read request or write beat held back, %0d found held", HELD_RESETS,
+               found);
+    endtask
+
+    // Every pin that could offer or take a transfer is low at the fourth
+    // edge of each core reset of the run
+    static function automatic void reset_pin_checks();
+      $display("core resets: %0d sampled at their fourth core_clk edge, %0d with a board read request and %0d %s",
+               reset_pins_resets, reset_read_waiting, reset_write_waiting, "with a write beat offered at their first");
+      for (int pin = 0; pin < RESET_PINS; pin++) begin
+        if (reset_pins_high[pin] != 0) begin
+          fail($sformatf("%s high at the fourth core_clk edge of %0d of %0d core resets", RESET_PIN_NAMES[pin],
+                         reset_pins_high[pin], reset_pins_resets));
+        end
+      end
+      if (reset_read_waiting == 0 || reset_write_waiting == 0) begin
+        fail($sformatf("core resets met %0d board read requests and %0d write beats offered; each needs one at least",
+                       reset_read_waiting, reset_write_waiting));
+      end
+    endfunction
 
     // Each port takes its waiting read at the first edge after the walks at
     // which its req_ready is high. The port is idle then, with its root gate

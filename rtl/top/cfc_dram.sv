@@ -9,6 +9,7 @@ module cfc_dram
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          root_reset,
+  input  logic                          reset_next,
   input  logic                          scan_en,
 
   // Index-table reads
@@ -137,6 +138,14 @@ module cfc_dram
 
   // One request register. Its descriptor enters the queue when the register
   // is loaded, so the queue keeps board order.
+  //
+  // The channel's request valid, write valid and read-data ready are
+  // registers that take the synchronizer's output (reset_next) as well as
+  // the distributed reset, so they fall in the first cycle of reset, as the
+  // host ports' req_ready and rsp_valid do, with no path from the reset tree
+  // to a pin. Cleared one edge before the rest of the unit, a waiting
+  // request or write beat is dropped, which the reset at the next edge
+  // would do anyway.
   assign rd_load      = (~rd_req_valid | rd_req_ready) & (pend_count != 3'(PEND));
   assign pick_index   = idx_rd_valid;
   assign idx_rd_ready = rd_load;
@@ -144,7 +153,7 @@ module cfc_dram
   assign pend_push    = rd_load & (idx_rd_valid | frm_rd_valid);
 
   always_ff @(posedge gclk) begin
-    if (reset) begin
+    if (reset | reset_next) begin
       rd_req_valid <= 1'b0;
     end else if (rd_load) begin
       rd_req_valid <= idx_rd_valid | frm_rd_valid;
@@ -183,7 +192,7 @@ module cfc_dram
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | reset_next) begin
       rd_data_ready <= 1'b0;
     end else begin
       rd_data_ready <= 1'b1;
@@ -340,7 +349,7 @@ module cfc_dram
   // --------------------------------------------------------------------------
 
   always_ff @(posedge gclk) begin
-    if (reset) begin
+    if (reset | reset_next) begin
       wr_valid <= 1'b0;
     end else if (wb_rd_data_valid
                | ((job_state == JOB_INDEX) & wr_free)

@@ -911,6 +911,7 @@ module grumium_cfc
     .clk              (core_clk),
     .reset            (reset),
     .root_reset       (root_reset),
+    .reset_next       (reset_next),
     .scan_en          (scan_en),
     .idx_rd_valid     (tbl_rd_valid),
     .idx_rd_ready     (tbl_rd_ready),
