@@ -55,8 +55,11 @@ proc parts {loads} {
   return [concat [parts [lrange $sorted 0 [expr {$half - 1}]]] [parts [lrange $sorted $half end]]]
 }
 
-# Leaf nets: clock nets driven by a tree buffer whose loads are all clock
-# pins of registers or clock gates
+# Leaf nets: clock nets driven by a buffer whose loads are all clock pins of
+# registers or clock gates. The driver is the tree's leaf buffer or a wire
+# repeater that the tree builder put on a long leaf; the top's u_miss leaf
+# behind such a repeater read 117.3 ps at TT (run layout-19) while only leaf
+# buffers were taken.
 proc leaf_nets {} {
   set nets {}
   foreach net [$::block getNets] {
@@ -74,7 +77,7 @@ proc leaf_nets {} {
       }
     }
     if {!$leaf || $driver eq {} || [llength $loads] < 2} { continue }
-    if {[[$driver getMaster] getName] ne [$::buffer_master getName]} { continue }
+    if {![string match "BUF*" [[$driver getMaster] getName]]} { continue }
     lappend nets [list $net $driver $loads]
   }
   return $nets
@@ -109,10 +112,21 @@ set report [open $reports_dir/5_2_leaf_split.txt w]
 puts $report [format "# Leaf nets over %.1f um of half-perimeter, split at the median load" $::env(LEAF_SPLIT_UM)]
 set split 0
 set added 0
+# A leaf whose loads fit but whose driver stands beyond the limit from them
+# (a wire repeater) keeps its loads, and its driver moves to their centre.
+set moved 0
 foreach item [leaf_nets] {
   lassign $item net driver loads
   set groups [parts $loads]
-  if {[llength $groups] < 2} { continue }
+  if {[llength $groups] < 2} {
+    set xy [iterm_xy [$driver findITerm Y]]
+    if {[span [concat $loads [list [concat [list {}] $xy]]]] <= $limit} { continue }
+    place_at $driver $loads
+    puts $report [format "%-40s %3d loads, driver %s moved to their centre" [$net getName] [llength $loads] \
+      [$driver getName]]
+    incr moved
+    continue
+  }
   incr split
   set input [[$driver findITerm A] getNet]
   set line [format "%-40s %3d loads %6.1f um ->" [$net getName] [llength $loads] [expr {[span $loads] / double($dbu)}]]
@@ -138,6 +152,7 @@ foreach item [leaf_nets] {
 }
 puts $report "leaf_nets_split  $split"
 puts $report "buffers_added    $added"
+puts $report "drivers_moved    $moved"
 
 detailed_placement
 check_placement -verbose
