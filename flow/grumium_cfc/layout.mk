@@ -43,6 +43,7 @@ export TREE_SLEW_MARGIN_PCT   = 30
 export TREE_CAP_MARGIN_PCT    = 20
 export HOLD_MARGIN_PS         = 8
 export SRAM_HOLD_MARGIN_PS    = 30
+export INPUT_HOLD_MARGIN_PS   = 20
 # Offered HB3xp67 and HB4xp67 too, the repair took HB4xp67 (about twice
 # HB2xp67's delay, 1.4 times its area) for all but 57 of its cells: on the
 # layout-10 partitions' views the top's global-route stage then held 4,095

@@ -134,6 +134,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers in the fanout of the board inputs get more hold margin too. In
+# run layout-19 this stage read hold met at FF (+6.9 ps), and the routed
+# database read board read data into u_dram's response entries 14.5 ps
+# short: the routed clock reaches these east registers later than the
+# estimate, and the inputs' reference register, at the mean arrival, moves
+# less.
+set input_registers {}
+foreach path [find_timing_paths -from [get_ports -filter "direction == input" dram_*] -path_delay min \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[$pin is_top_level_port] || ![regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} { continue }
+  lappend input_registers [get_full_name [$pin instance]]
+}
+set input_registers [lsort -unique $input_registers]
+foreach cell $input_registers {
+  set_clock_uncertainty -hold [expr {8.0 + $::env(INPUT_HOLD_MARGIN_PS)}] [get_pins $cell/CLK]
+}
+puts "Registers behind the board inputs with the input hold margin: [llength $input_registers]"
+
 # The second round moves only its own cells that stand far from their loads,
 # because the first round's cells that could not get near theirs would pile
 # up there again and fail legalization
