@@ -158,6 +158,11 @@ W1   Section 6 of the Grumium-CFC Specification still    minor     Section 6 giv
 ===  ==================================================  ========  ============================================  ==============================
 
 The port's slot wait gate, which stands on the free clock like the root
-gates, later took the same copy for its reset term. Both registers load the
-synchronized reset at every edge, so the change leaves the cycle behaviour
-as it was; the ten runs of the top testbench pass on it.
+gates, now takes the port's own reset copy for its reset term, and the
+crossbar's decision gate a copy of its own. Every such copy loads the
+synchronized reset at every edge, so these changes leave the cycle behaviour
+as it was; the runs of the top testbench pass on them. The board channel's
+request valid, write valid and read-data ready now also take the
+synchronized reset, so they fall one edge before the distributed reset
+acts, as Interface section 6.1 requires; test=core_reset samples every port
+pin at that edge.

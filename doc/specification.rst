@@ -581,11 +581,15 @@ pins, over the 60 ps limit, and both layout-11 partitions meet it.
 Every flip-flop has a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one. Each level synchronizes its own raw core_rst_n in two stages,
 and the top synchronizes apb_rst_n in apb_clk. The top distributes its core
-reset from one register behind the synchronizer, and the unit root gates and
-the ports' slot wait gates, which also stand on the free clock, take the copy
-of section 6.2. Each host port keeps its own copy of that register,
+reset from one register behind the synchronizer, and the unit root gates take
+the copy of section 6.2. Each host port keeps its own copy of that register,
 loaded from the synchronizer too, which drops req_ready and rsp_valid in the
-first reset cycle without a path from the reset tree to the pins. Reset
+first reset cycle without a path from the reset tree to the pins, and opens
+the port's slot wait gate for reset. The crossbar's decision gate, inferred on
+an enable that holds the reset, takes a copy of its own. The board channel's
+dram_rd_req_valid, dram_wr_valid and dram_rd_data_ready registers take the
+synchronizer's output beside the distributed reset, so they fall in the same
+cycle as req_ready and rsp_valid. Reset
 behaviour and lengths are given in the Grumium-CFC Interface, section 6.
 
 7 Power grid

@@ -233,11 +233,12 @@ module cfc_port
     end
   end
 
-  // The wait gate stands on the free clock like the root gate, so it opens
-  // for reset on the root gates' copy. The distributed reset reached it
-  // through about 580 ps of buffers and missed setup by 45.4 ps at global
-  // routing of run layout-18.
-  assign waiting = root_reset | take | (|slot_wait);
+  // The wait gate stands on the free clock beside the port, so it opens for
+  // reset on the port's own copy. The distributed reset reached it through
+  // about 580 ps of buffers (-45.4 ps at global routing of run layout-18),
+  // and the root gates' copy, pulled west by the two wait gates, reached
+  // u_port1's root gate 47.1 ps late (run layout-19).
+  assign waiting = reset_q | take | (|slot_wait);
 
   cfc_clock_gate u_wait_gate (
     .clk     (clk),

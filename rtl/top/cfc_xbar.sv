@@ -9,6 +9,7 @@ module cfc_xbar
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          root_reset,
+  input  logic                          reset_next,
   input  logic                          scan_en,
 
   // Port heads, now and after the coming edge
@@ -50,6 +51,7 @@ module cfc_xbar
   logic [3:0]                    winner_next;
   logic [3:0]                    winner;
   logic                          decide;
+  logic                          decide_reset;
   logic [1:0]                    grant_next;
 
   // --------------------------------------------------------------------------
@@ -86,11 +88,19 @@ module cfc_xbar
   // no head waits.
   assign grant_next[0] = |(send_next & ~winner_next);
   assign grant_next[1] = |(send_next & winner_next);
-  assign decide        = reset | (|head_valid_next) | (|send_valid) | (|winner);
+  assign decide        = decide_reset | (|head_valid_next) | (|send_valid) | (|winner);
+
+  // The decisions' enable becomes a clock gate's, whose clock arrives ahead
+  // of the registers, so it takes a reset copy of its own beside it. The
+  // distributed reset missed that enable by 73.1 ps (run layout-19).
+  (* keep *)
+  always_ff @(posedge clk) begin
+    decide_reset <= reset_next;
+  end
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      if (reset) begin
+      if (decide_reset) begin
         send_valid <= '0;
         winner     <= '0;
         head_grant <= '0;

@@ -363,6 +363,7 @@ module grumium_cfc
     .clk             (core_clk),
     .reset           (reset),
     .root_reset      (root_reset),
+    .reset_next      (reset_next),
     .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_bank       (head_bank),
