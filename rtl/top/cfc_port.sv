@@ -164,9 +164,11 @@ module cfc_port
   assign req_ready  = ready_free | (ready_move & rsp_ready);
   assign take      = req_valid & req_ready;
 
-  // The crossbar registers its decisions from the heads' next state
+  // The crossbar registers its decisions from the heads' next state, under
+  // an enable that becomes a clock gate ahead of its registers, so the reset
+  // term is the port's own copy
   always_comb begin
-    if (reset) begin
+    if (reset_q) begin
       head_valid_next = 1'b0;
     end else if (take) begin
       head_valid_next = 1'b1;
