@@ -110,7 +110,8 @@ slot 0 returns zeros.
 
 Each request gets exactly one response, and the responses of a port leave in
 that port's request order. rsp_valid stays high, with the response unchanged,
-until rsp_ready is high at a rising edge. Each port has 8 response slots. A
+until rsp_ready is high at a rising edge. rsp_write, rsp_id and rsp_rdata are
+valid only while rsp_valid is high. Each port has 8 response slots. A
 slot is taken with the request and freed when its response is taken. A slot
 freed by a response taken at an edge can take a new request at the same edge,
 because rsp_ready reaches req_ready within the cycle.

@@ -71,14 +71,13 @@ module cfc_port
   logic                          waiting;
   logic                          wait_clk;
 
-  logic [SLOT_W-1:0]             head_ptr;
+  logic [SLOTS-1:0]              head_onehot;
   logic [SLOTS-1:0]              slot_done;
   logic [SLOTS-1:0][DATA_W-1:0]  slot_data;
 
   logic [3:0][SLOTS-1:0]         match;
   logic [SLOTS-1:0]              slot_arrive;
   logic [SLOTS-1:0][DATA_W-1:0]  slot_wdata;
-  logic [SLOTS-1:0]              head_onehot;
   logic                          head_done;
   logic [SLOTS-1:0]              head_sel;
 
@@ -116,19 +115,23 @@ module cfc_port
                           | ({DATA_W{slot_from[s][1]}} & bank_rsp_data[1])
                           | ({DATA_W{slot_from[s][2]}} & bank_rsp_data[2])
                           | ({DATA_W{slot_from[s][3]}} & bank_rsp_data[3]);
-    assign head_onehot[s] = (head_ptr == SLOT_W'(s));
     assign head_sel[s]    = head_onehot[s] & slot_done[s];
   end
 
-  // Head response, driven from its slot
+  // Head response, driven from its slot. The fields follow the one-hot head
+  // register alone, and rsp_valid the slot's done flag, because the host
+  // budgets leave the select to the pins about half the period (-19.8 ps at
+  // sign-off of run layout-19 with the head pointer decoded and the done
+  // flag in the select). The fields therefore show the head slot while
+  // rsp_valid is low.
   always_comb begin
     rsp_write = 1'b0;
     rsp_id    = '0;
     rsp_rdata = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      rsp_write = rsp_write | (head_sel[s] & slot_write[s]);
-      rsp_id    = rsp_id | ({ID_W{head_sel[s]}} & slot_id[s]);
-      rsp_rdata = rsp_rdata | ({DATA_W{head_sel[s]}} & slot_data[s]);
+      rsp_write = rsp_write | (head_onehot[s] & slot_write[s]);
+      rsp_id    = rsp_id | ({ID_W{head_onehot[s]}} & slot_id[s]);
+      rsp_rdata = rsp_rdata | ({DATA_W{head_onehot[s]}} & slot_data[s]);
     end
   end
 
@@ -267,8 +270,8 @@ module cfc_port
 
   always_ff @(posedge gclk) begin
     if (reset) begin
-      slot_done <= '0;
-      head_ptr  <= '0;
+      slot_done   <= '0;
+      head_onehot <= SLOTS'(1);
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (slot_arrive[s]) begin
@@ -277,7 +280,9 @@ module cfc_port
           slot_done[s] <= 1'b0;
         end
       end
-      head_ptr <= head_ptr + SLOT_W'(move);
+      if (move) begin
+        head_onehot <= {head_onehot[SLOTS-2:0], head_onehot[SLOTS-1]};
+      end
     end
   end
 
