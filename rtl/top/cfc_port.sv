@@ -118,18 +118,18 @@ module cfc_port
     assign head_sel[s]    = head_onehot[s] & slot_done[s];
   end
 
-  // Head response, driven from its slot. The fields follow the one-hot head
-  // register alone, and rsp_valid the slot's done flag, because the host
-  // budgets leave the select to the pins about half the period (-19.8 ps at
-  // sign-off of run layout-19 with the head pointer decoded and the done
-  // flag in the select). The fields therefore show the head slot while
-  // rsp_valid is low.
+  // Head response, driven from its slot. The id and data follow the one-hot
+  // head register alone, and rsp_valid and rsp_write the slot's done flag
+  // too, because the host budgets leave the data select to the pins about
+  // half the period (-19.8 ps at sign-off of run layout-19 with the head
+  // pointer decoded and the done flag in the select). The id and data
+  // therefore show the head slot while rsp_valid is low.
   always_comb begin
     rsp_write = 1'b0;
     rsp_id    = '0;
     rsp_rdata = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      rsp_write = rsp_write | (head_onehot[s] & slot_write[s]);
+      rsp_write = rsp_write | (head_sel[s] & slot_write[s]);
       rsp_id    = rsp_id | ({ID_W{head_onehot[s]}} & slot_id[s]);
       rsp_rdata = rsp_rdata | ({DATA_W{head_onehot[s]}} & slot_data[s]);
     end
