@@ -159,12 +159,20 @@ module cfc_port
   // edge, so ready follows rsp_ready. Without it eight slots would hold one
   // request less than the hit pipeline and lose a cycle in eight.
   // rsp_ready enters at the last gate, because the host budgets leave this
-  // pin-to-pin path 20% of the period. The kept nets stop synthesis from
-  // folding the far terms into that gate, so it can stand at the pins.
+  // pin-to-pin path 20% of the period. The gate is a module of its own, so
+  // synthesis cannot fold the far terms into it, and it can stand at the
+  // pins.
   assign ready_base = open_q & (~head_valid | head_grant);
   assign ready_free = ready_base & (reserved != (SLOT_W+1)'(SLOTS));
   assign ready_move = ready_base & rsp_valid;
-  assign req_ready  = ready_free | (ready_move & rsp_ready);
+
+  cfc_ready_gate u_ready_gate (
+    .free      (ready_free),
+    .move      (ready_move),
+    .rsp_ready (rsp_ready),
+    .ready     (req_ready)
+  );
+
   assign take      = req_valid & req_ready;
 
   // The crossbar registers its decisions from the heads' next state, under
