@@ -7,19 +7,19 @@ cfc_bank,bench_idle_end_ns,12627.4
 cfc_bank,bench_idle_start_ns,10809.4
 cfc_bank,bench_workload_end_ns,10800.3
 cfc_bank,bench_workload_start_ns,8065.1
-cfc_bank,cell_area_um2,2944.93
+cfc_bank,cell_area_um2,2946.17
 cfc_bank,core_area_um2,16482.6
 cfc_bank,die_area_um2,17060.2
 cfc_bank,excepted_endpoints,4
 cfc_bank,exceptions,6
-cfc_bank,hold_slack_ns,0.004215
+cfc_bank,hold_slack_ns,0.001249
 cfc_bank,max_delays_ns,10.909
 cfc_bank,period_ns,0.909
-cfc_bank,power_mw,23.5117
-cfc_bank,setup_slack_ns,-0.009262
+cfc_bank,power_mw,23.5115
+cfc_bank,setup_slack_ns,0.009037
 cfc_bank,synth_cells,15802
 cfc_bank,timed_endpoints,18510
-cfc_bank,wire_length_um,323112
+cfc_bank,wire_length_um,323010
 cfc_codec,bench_fill_cycles_per_frame,2
 cfc_codec,bench_fill_latency_cycles,9
 cfc_codec,bench_hit_latency_cycles,7
