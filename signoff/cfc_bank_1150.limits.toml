@@ -42,7 +42,7 @@ uncertainty_ns = [0.008, 0.3]
 # Outline, fixed at RTL freeze
 # ------------------------------------------------------------------
 
-# Bank die of 168.048 x 101.520 um
+# Bank die of 168.048 x 101.520 um (17,060.233 um2), as the locked limits give it
 [[goal]]
 figure = "die_width_um"
 max    = 168.048
@@ -53,7 +53,7 @@ max    = 101.520
 
 [[goal]]
 figure = "die_area_um2"
-max    = 17060.23
+max    = 17060.24
 
 # ------------------------------------------------------------------
 # Timing ECO
