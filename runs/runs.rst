@@ -72,6 +72,9 @@ layout-16  cfc_bank     final      +1.2    0         +4.3      0         1      
 layout-17  cfc_bank     final      -9.3    -9.3      +4.2      0         0       2,945       thirteenth_layout.rst
 layout-18  grumium_cfc  groute     -45.4   -88.5     +6.7      0         none    not kept    thirteenth_layout.rst
 layout-19  grumium_cfc  groute     -23.3   -206      +6.9      0         none    not kept    thirteenth_layout.rst
+layout-20  cfc_bank     final      +9.0    0         +1.2      0         0       2,946       fourteenth_layout.rst
+layout-20  cfc_codec    final      +5.9    0         +3.0      0         0       3,663       fourteenth_layout.rst
+layout-20  grumium_cfc  groute     -31.7   -94.7     +3.4      0         none    not kept    fourteenth_layout.rst
 =========  ===========  =========  ======  ========  ========  ========  ======  ==========  ====================
 
 From layout-2 on, WNS and hold are taken after global routing on its
@@ -92,7 +95,8 @@ The layout-15 route row counts the markers after the twentieth pass, where
 the route still ran when it was recorded, and the layout-16 and layout-17
 rows give the bank's sign-off figures (setup at SS and hold over all
 corners, the cell area from sign-off). The layout-18 and layout-19 tops ran
-on the layout-16 bank's views in a second build folder.
+on the layout-16 bank's views in a second build folder. The layout-20 partition rows give
+their sign-off figures in the same way.
 
 Hold is not repaired before the clock tree, so the hold figures only show
 that the 8 ps hold uncertainty binds every register-to-register path with ideal

@@ -12,43 +12,35 @@ four times) and the codec (`cfc_codec`), at a core clock of 1.10 GHz, with
 
 ![Top level after detailed routing, run layout-19 (on the layout-16 bank's views; route ended clean)](runs/images/grumium_cfc_final_19.png)
 
-The design is **not signed off**. The bank that this revision builds is run
-layout-17 (`runs/thirteenth_layout.rst`, RTL of commit 804e8fb, flow of
-commit 89040ad): **SIGNOFF FAIL** with 25 passed, on one net. The input
-breq_wdata[146] reaches bit 146 of the eight queue entries through one
-buffer, and its routed wire reads 322 ps of slew at SS against 320 ps, so
-that net's paths miss setup by 9.3 ps. Its clock pins (53.8 ps at TT, limit
-60 ps), routing and every other check pass, and the die-area goal stays
-open as a misstated limit (below). The codec is run layout-11
-(`runs/ninth_layout.rst`, flow of commit 6da315c), **SIGNOFF PASS** on this
-revision's sign-off run (29 passed; setup +5.9 ps, hold +3.0 ps). No top of this revision has been
-signed off. The top of run layout-19 (`runs/thirteenth_layout.rst`, RTL of
-commit fc7e960, flow of commit 827bab1), built in a second build folder on
-the views of the layout-16 bank, whose placement is layout-17's, is the
-first top whose detailed route ends clean (eight passes). Its sign-off run
-leaves setup -73.1 ps at SS, output setup -19.8 ps and hold -14.3 ps at FF,
-106 pins over the slew limit at SS, clock pin slew 117.3 ps at TT on 27
-pins and port-register skew 104.3 ps on 2 port registers open; the flat
-skew across the levels reads 172.6 ps. The top before it with a whole
-sign-off run, layout-12, had setup -117.0 ps, 1,055 pins over the slew
-limit and one route marker.
+The design is **not signed off**. Every level of this revision was rebuilt
+from synthesis as run layout-20 (`runs/fourteenth_layout.rst`). The bank
+(flow of commit f1c4a64) is **SIGNOFF PASS** with 28 checks passed, setup
++9.0 ps and hold +1.2 ps: its ECO round puts a repeater on each net whose
+load stands within 15% of the slew limit, which took the queue input net
+that layout-17 had left at 322 ps of slew (limit 320 ps) under the limit.
+The codec (same flow) is **SIGNOFF PASS** with 29 checks passed, setup
++5.9 ps and hold +3.0 ps, the figures of layout-11 again. No top of this
+revision is signed off: the layout-20 top on these partitions reached global
+routing with setup -31.7 ps, hold +3.4 ps at FF and no overflow (layout-19:
+-23.3 ps and +6.9 ps), and its detailed route had not ended when this
+revision was recorded. The top's last whole sign-off run is that of
+layout-19 (`runs/thirteenth_layout.rst`, RTL of commit fc7e960), SIGNOFF
+FAIL with 24 passed; its figures stand in `signoff/pending`.
 
-Since then the RTL has changed where closure called for it, each change
-reviewed before its RTL or shown cycle-equivalent (Grumium-CFC Design
-Review, section 4). The crossbar registers its decisions one edge ahead and
-each response slot holds the bank of its request (commit 7dd7f4a). The unit
-root gates and the ports' slot wait gates take a reset copy of their own,
-and the crossbar's grants are registered (commits 68970b0 and fc7e960). The
-bank's queue loads its free entry only after a wake, which takes the idle
-power from 14.16% to 7.32% on the layout-19 top (commit 804e8fb). The
-flow splits long clock leaves after the tree and ends each top scan chain
-beside its pin. The top
-of run layout-19 reads -23.3 ps of setup and +6.9 ps of hold at global
-routing with no overflow (layout-15: -53.0 ps), and loses 50 ps of setup in
-its route.
-Under the limits now locked, the bank's die-area goal (17,060.23 um2) lies
-below the area of its own frozen outline (17,060.233 um2), so every bank
-fails the goals check; that limit is listed in `signoff/pending`.
+Since layout-19 the top's RTL has changed as follows, each change with the
+top testbench's runs passing and, where it is cycle-equivalent, described in
+the Grumium-CFC Design Review, section 4. The board channel's
+dram_rd_req_valid, dram_wr_valid and dram_rd_data_ready take the
+synchronized reset, so they are low when sampled at the fourth core_clk
+edge of a core reset, as req_ready and rsp_valid are (before, the core_reset
+run found dram_rd_data_ready high at that edge in 131 of 131 resets). The
+ports' slot wait gates and the heads' next state reset on each port's own
+reset copy and the crossbar's decision gate on a copy of its own, so that no
+path runs from the distributed reset into a clock gate's enable. The
+response fields follow a one-hot head register, and the request ready gate
+is a module of its own that synthesis maps as one AO21. The top testbench
+measures the fill figures at the SRAM models' write pins. The locked bank
+die-area goal is now 17,060.24 um2, which the frozen outline meets.
 
 | Level | Die (W x H, um) | Core (W x H, um) |
 |---|---|---|
@@ -60,29 +52,28 @@ fails the goals check; that limit is listed in `signoff/pending`.
 
 The table gives each target of the specification against the figure last
 measured and the run that made it. The bench figures come from the sign-off
-bench check on this revision (commit fc7e960 and later), the placed figures
-from run place-5 (`runs/second_placement.rst`), the bank's layout figures
-from run layout-17 (`runs/thirteenth_layout.rst`, flow of commit 89040ad),
-the codec's from run layout-11 (`runs/ninth_layout.rst`, flow of commit
-6da315c), the top's final figures from run layout-12
-(`runs/tenth_layout.rst`, flow of commit 0ef9ca2, on the layout-11
-partitions) and its global-route figures from run layout-19.
+bench check on this revision (commit 5f17636), the placed figures from run
+place-5 (`runs/second_placement.rst`), the partitions' layout figures from
+run layout-20 (`runs/fourteenth_layout.rst`, flow of commit f1c4a64), the
+top's final figures from runs layout-19 (`runs/thirteenth_layout.rst`, RTL
+of commit fc7e960) and layout-12 (`runs/tenth_layout.rst`), and its
+global-route figures from run layout-20.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, base, placed WNS at SS with OCV | 0.909 ns | bank +23.1 ps, codec +76.6 ps, top +21.5 ps | place-5 |
-| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank -9.3 ps on one net (hold +25.5 ps SS, +4.2 ps FF; layout-11's bank +5.3 ps), codec +5.9 ps (hold +3.0 ps); top of layout-19 -73.1 ps (hold -14.3 ps FF; -23.3 ps at global routing; layout-12: -117.0 ps, hold -22.5 ps FF); flat across the levels on layout-19 -73.1 ps (hold -7.5 ps TT, -20.7 ps FF; layout-12: -125.8 ps) | layout-17, layout-11, layout-19, layout-12 |
+| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +9.0 ps (hold +1.2 ps), codec +5.9 ps (hold +3.0 ps); top of layout-19 -73.1 ps (hold -14.3 ps FF; -23.3 ps at global routing; layout-20 top at global routing -31.7 ps, hold +3.4 ps FF; layout-12: -117.0 ps, hold -22.5 ps FF); flat across the levels on layout-19 -73.1 ps (hold -7.5 ps TT, -20.7 ps FF; layout-12: -125.8 ps) | layout-20, layout-19, layout-12 |
 | Clock skew across the hierarchy | 100 ps | 172.6 ps at SS, 140.2 ps at TT, 126.9 ps at FF, flat on the final netlists (own check); layout-12: 145.9, 124.6 and 114.1 ps | layout-19, layout-12 |
 | Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows (own layout check on the final top) | layout-19 |
 | Tag path at 869.6 ps (placed, ideal clocks) | 490 ps of logic | slack +337 ps | place-5, `make bank-paths` |
 | Stream-pointer paths at 869.6 ps | 650 ps each | slack +331 ps and +412 ps | place-5, `make codec-paths` |
 | Hit throughput per port | 100% | 100% | bench test=workload |
 | Hit latency | 10 cycles | 7 cycles | bench test=workload |
-| Fill latency, staged frame to first bank write | 11 cycles | 9 cycles | bench test=workload |
-| Fill cycles per frame | 16/LANES, LANES 4 to 8 | 2 (LANES = 8) | bench test=workload |
-| Utilization, bank / codec | 52% / 54% | 52.99% / 54.65% final | layout-17, layout-11 |
-| SLVT share | 25% | bank 4.22% (layout-17), codec 3.94% (layout-11), top 11.01% (layout-19) final (own layout check) | layout-17, layout-11, layout-19 |
-| Clock pin slew at TT | 60 ps | bank 53.8 ps with its long leaves split (layout-16: 98.4 ps), codec met (sign-off clocks); top 117.3 ps on 27 of 9,798 pins, on a leaf cut off by the tree builder's wire repeater (layout-12: 77.2 ps on 28) | layout-17, layout-11, layout-19 |
+| Fill latency, staged frame to first bank write | 11 cycles | 9 cycles, counted from the write of the last board beat into fill staging to the first data SRAM write, at the SRAM pins | bench test=workload |
+| Fill cycles per frame | 16/LANES, LANES 4 to 8 | 2 (LANES = 8), counted from a fill's first data SRAM write to its last | bench test=workload |
+| Utilization, bank / codec | 52% / 54% | 53.00% / 54.65% final (own layout check) | layout-20 |
+| SLVT share | 25% | bank 4.21%, codec 3.94% (layout-20), top 11.01% (layout-19) final (own layout check) | layout-20, layout-19 |
+| Clock pin slew at TT | 60 ps | bank and codec met (sign-off clocks, layout-20; the bank's long leaves split, layout-16: 98.4 ps); top 117.3 ps on 27 of 9,798 pins, on a leaf cut off by the tree builder's wire repeater (layout-12: 77.2 ps on 28) | layout-20, layout-19 |
 | Cells, bank / codec / top | planned 19,000 / 22,000 / 35,000 (size check at 1.5 times) | 15,802 / 22,826 / 35,973 synthesized (the top after the changes of commits 7dd7f4a and 68970b0); bank 21,911 (layout-17), codec 26,701 (layout-11), top 45,946 (layout-12) final | layout-17, layout-11, layout-12 |
 | Slew and load, top | Liberty and SDC limits | 106 pins over the slew limit at SS at sign-off, none over the load limit (layout-19, slew repaired after the tree with a 30% margin); 1,055 and 11 at layout-12 | layout-19, layout-12 |
 | Line and branch coverage | 90% each | top 98.8% / 98.8%, bank 99.2% / 99.2%, codec 100% / 100% | sign-off coverage |
@@ -323,8 +314,7 @@ Closed in run layout-15 (`runs/twelfth_layout.rst`):
 - Each level's final database is timed at 869.6 ps (`make bank-margin`,
   `codec-margin`, `top-margin`), with the figures above.
 
-Closed in this revision, runs layout-17 to layout-19
-(`runs/thirteenth_layout.rst`):
+Closed in runs layout-17 to layout-19 (`runs/thirteenth_layout.rst`):
 
 - The bank's queue loads its free entry only in a cycle after the
   registered wake, with a simulation check that every request follows a
@@ -347,30 +337,49 @@ Closed in this revision, runs layout-17 to layout-19
   interface, specification and integration notes are complete against the
   RTL and the flow as built.
 
+Closed in this revision, run layout-20 (`runs/fourteenth_layout.rst`):
+
+- The bank and the codec are signed off on this revision's flow (SIGNOFF
+  PASS, 28 and 29 checks), each with its own scan and layout checks
+  passing. The bank's ECO round puts a repeater on each net with a load
+  within 15% of the slew limit, and each partition's ECO settings are among
+  the stage's inputs.
+- The board channel drops its request valid, write valid and read-data
+  ready at the same edge as the host ports in a core reset, and the
+  core_reset run samples every port pin at the fourth edge of each reset
+  with board transfers held back (the check fails on the RTL before the
+  change).
+- The top testbench measures the fill latency and the fill cycles per frame
+  at the SRAM models' write pins and fails over 11 cycles or 16/LANES;
+  `make bench-fill-fails` (in CI) shows the workload run failing when each
+  later fill part is held one cycle.
+- No path runs from the distributed reset into a clock gate's enable, the
+  response data select starts at a one-hot head register, and the request
+  ready gate is one AO21: at global routing of the layout-20 top the worst
+  paths are the board inputs (dram_wr_ready into u_dram's write-register
+  gate at -31.7 ps), and none of layout-19's reset, root gate or response
+  classes remains among them.
+- The leaf split takes leaves behind the tree builder's wire repeaters too,
+  and the top's hold repair gives the 554 registers behind the board inputs
+  20 ps more margin.
+- The documents state the tag-row wait behind a write to a clean frame, the
+  slot wait's hold on later writebacks and misses, the replacement order,
+  the APB bound of a core reset, CLEAR at start-up only, the miss
+  round-robin pointer and a host's withdrawn request as the RTL does them.
+
 Open, with figures in `signoff/pending`:
 
-- The bank (layout-17) misses on one net: breq_wdata[146] drives bit 146 of
-  the eight queue entries through one buffer, and its routed wire reads
-  322 ps of slew at SS (limit 320 ps), so the entries' paths miss setup by
-  9.3 ps. The ECO rounds resize only; a round that also buffered with
-  `repair_design` stopped with RSZ-0074 in the round's incremental session
-  and is not kept. The record check fails until the bank's figures are
-  recorded again, which waits for a passing bank.
-- No top of this revision is signed off, and the top that make builds
-  from it, on the layout-17 bank, has not been run. The top of run
-  layout-19 (second build folder, on the layout-16 bank's views) routed
-  clean in eight passes; its sign-off run leaves open setup -73.1 ps at SS
-  on 59 endpoints (the distributed reset into the synthesized gate
-  _52943_, the root gates' reset copy into u_port1's root gate at
-  -47.1 ps, u_miss into the index SRAM at -39.6 ps), output setup -19.8 ps
-  (the slot select into host0_rsp_rdata), hold -14.3 ps at FF on 213
-  endpoints (board read data into u_dram, the codec's scan_out into
-  u_miss), 106 pins over the slew limit at SS, clock pin slew 117.3 ps at
-  TT on 27 pins of one leaf that the tree builder's wire repeater cut off,
-  and port-register skew 104.3 ps on 2 port registers. Setup lost 50 ps
-  between global routing and the routed database. dram_wr_ready into
-  u_dram's write-register gates (-23.3 ps at global routing) would need a
-  skid entry in the write register.
+- No top of this revision is signed off. The layout-20 top (RTL of commit
+  5f17636) reached global routing with setup -31.7 ps (dram_wr_ready into
+  u_dram's write-register gate; a skid entry in the write register would
+  remove it, an RTL change not made), hold +3.4 ps at FF and no overflow,
+  with 5,485 hold cells (layout-19: 3,168), and its detailed route had not
+  ended when this revision was recorded. The last whole top sign-off run,
+  layout-19's, left open setup -73.1 ps at SS, output setup -19.8 ps, hold
+  -14.3 ps at FF on 213 endpoints, 106 pins over the slew limit at SS,
+  clock pin slew 117.3 ps at TT on one leaf and port-register skew
+  104.3 ps on 2 registers; setup lost 50 ps between global routing and the
+  routed database there.
 - Clock skew across the hierarchy: 172.6 ps flat at SS (layout-19; 145.9 ps
   at layout-12). Global-route parasitics balanced the partition clock pins
   within 19.8 ps, and once routed banks 1 and 3 arrive 38 ps after banks 0
@@ -386,11 +395,14 @@ Open, with figures in `signoff/pending`:
   `rev1150-signoff`, with its own sign-off configuration per level) and its
   first round was run on copies of the partitions up to its estimate
   before routing: bank -37.0 to +5.7 ps with 21 cells touched, codec -25.6
-  to +5.2 ps with 67 (5% is about 1,080 and 1,335). No round has been
-  routed to the end (two were killed for memory), the top's round has not
-  run, and the revision has no sign-off run. `make signoff` now builds and
+  to +5.2 ps with 67 (5% is about 1,080 and 1,335). On the layout-20 bank
+  `make rev1150-bank` routed its first round to the end: 42 cells (0.19%),
+  setup -28.4 to +5.5 ps at 869.6 ps on its extraction, and its sign-off run
+  failed on one port register's skew (44.8 ps, limit 43.5 ps), on the
+  revision's old die-area goal (since corrected) and on its missing record.
+  The codec's and the top's rounds have not run. `make signoff` builds and
   judges the revision too.
-- The codec's global-route stage takes 109 minutes; its hold repair finds
+- The codec's global-route stage takes 84 minutes on 8 threads (layout-20); its hold repair finds
   689 endpoints and routes again after each move.
 - Frame-store slots are never freed (a stated capacity limit with SLOT_WAIT).
 - Mutants that no test catches, each because it changes no output that the
