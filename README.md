@@ -404,6 +404,12 @@ Open, with figures in `signoff/pending`:
   judges the revision too.
 - The codec's global-route stage takes 84 minutes on 8 threads (layout-20); its hold repair finds
   689 endpoints and routes again after each move.
+- Testbench limits: the fill figures are taken from write records in the
+  SRAM models, whose shared package is written out in both models and must
+  stay identical, and they assume one miss at a time (each fill is checked
+  for its staging and data write counts). The fill damaged case acts on the
+  fill channel register only. The fourth-edge pin check runs in the
+  core_reset run, not in the resets of the apb_reset run.
 - Frame-store slots are never freed (a stated capacity limit with SLOT_WAIT).
 - Mutants that no test catches, each because it changes no output that the
   specification defines: at the top the APB settle count after an APB reset,
