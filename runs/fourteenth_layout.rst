@@ -170,7 +170,8 @@ register would take the pin off that enable, an RTL change not made.
 .. image:: images/grumium_cfc_grt_20.png
    :width: 100%
 
-The detailed route started on 12 threads and had not ended when this
+The detailed route started on 12 threads. Its first pass left 42,590
+markers (layout-19: 36,481), and the route had not ended when this
 revision was recorded, so the top of this revision has no routed database,
 no sign-off run and no own checks. The hold cells rose by 2,317 with the
 input hold margin, which the route and the routed hold figures must still
