@@ -51,6 +51,7 @@ ci-function:
 	$(MAKE) bench
 	$(MAKE) own-xreset own-xreset-fails
 	$(MAKE) bench-fill-fails
+	$(MAKE) bench-board-gap-fails
 	$(MAKE) mutants
 
 ci-layout: bank-place bank-check check-floorplan-fails codec-synth top-synth

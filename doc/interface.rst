@@ -144,7 +144,8 @@ cache keeps dram_rd_data_ready high except in reset, holds at most four read
 requests outstanding, and ignores a beat while it has none outstanding. A
 write moves one beat per handshake of dram_wr_valid and dram_wr_ready, with
 its own address and byte strobes. The cache holds every valid with its fields
-unchanged until taken.
+unchanged until taken, and offers its next read request or write beat no
+earlier than the second cycle after the handshake of the one before.
 
 A write is accepted in the cycle in which dram_wr_valid and dram_wr_ready are
 both high at the top port. The controller must complete a read after every

@@ -360,7 +360,7 @@ package cfc_ref_pkg;
       errors++;
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
       if (errors >= error_stop) begin
-        $display("BENCH FAIL too many errors, stopping");
+        $display("BENCH FAIL (%0d errors, stopping)", errors);
         $finish;
       end
     endfunction

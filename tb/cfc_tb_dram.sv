@@ -63,14 +63,16 @@ module cfc_tb_dram (
   logic [28:0] last_write_address = '0;
   bit     last_read_frame = 0;
 
-  bit          request_held = 0;
+  bit          request_held  = 0;
+  bit          request_taken = 0;
   logic [28:0] held_request_addr;
   logic [1:0]  held_request_len;
-  bit          write_held   = 0;
+  bit          write_held    = 0;
+  bit          write_taken   = 0;
   logic [28:0] held_write_addr;
   beat_t       held_write_data;
   logic [31:0] held_write_strb;
-  bit          beat_shown   = 0;
+  bit          beat_shown    = 0;
 
   initial begin
     rd_req_ready  = 1'b0;
@@ -95,7 +97,9 @@ module cfc_tb_dram (
       read_q.delete();
       beat_shown = 0;
       request_held = 0;
+      request_taken = 0;
       write_held = 0;
+      write_taken = 0;
       if (reset_cycles == 4) begin
         judging = 1;
       end
@@ -115,6 +119,10 @@ module cfc_tb_dram (
       fail("dram_rd_req_valid unknown");
       return;
     end
+    if (request_taken && rd_req_valid) begin
+      fail("read request offered at the edge after the one before was taken");
+    end
+    request_taken = 0;
     if (request_held && (!rd_req_valid || rd_req_addr !== held_request_addr || rd_req_len !== held_request_len)) begin
       fail("read request withdrawn or changed before rd_req_ready");
     end
@@ -128,6 +136,7 @@ module cfc_tb_dram (
       held_request_len = rd_req_len;
       return;
     end
+    request_taken = 1;
     beats = int'(rd_req_len) + 1;
     model::board_read_check(rd_req_addr, beats);
     read_requests++;
@@ -172,6 +181,10 @@ module cfc_tb_dram (
       fail("dram_wr_valid unknown");
       return;
     end
+    if (write_taken && wr_valid) begin
+      fail("board write offered at the edge after the one before was taken");
+    end
+    write_taken = 0;
     if (write_held && (!wr_valid || wr_addr !== held_write_addr || wr_data !== held_write_data
                        || wr_strb !== held_write_strb)) begin
       fail("board write withdrawn or changed before wr_ready");
@@ -187,6 +200,7 @@ module cfc_tb_dram (
       held_write_strb = wr_strb;
       return;
     end
+    write_taken = 1;
     writes++;
     last_write_cycle = cycle;
     last_write_address = wr_addr;

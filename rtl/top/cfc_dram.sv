@@ -137,7 +137,9 @@ module cfc_dram
   // --------------------------------------------------------------------------
 
   // One request register. Its descriptor enters the queue when the register
-  // is loaded, so the queue keeps board order.
+  // is loaded, so the queue keeps board order. The register loads only while
+  // it is empty, so dram_rd_req_ready reaches only the valid flag and no load
+  // enable: a request waits one cycle after the one before it is taken.
   //
   // The channel's request valid, write valid and read-data ready are
   // registers that take the synchronizer's output (reset_next) as well as
@@ -146,7 +148,7 @@ module cfc_dram
   // to a pin. Cleared one edge before the rest of the unit, a waiting
   // request or write beat is dropped, which the reset at the next edge
   // would do anyway.
-  assign rd_load      = (~rd_req_valid | rd_req_ready) & (pend_count != 3'(PEND));
+  assign rd_load      = ~rd_req_valid & (pend_count != 3'(PEND));
   assign pick_index   = idx_rd_valid;
   assign idx_rd_ready = rd_load;
   assign frm_rd_ready = rd_load & ~idx_rd_valid;
@@ -157,6 +159,8 @@ module cfc_dram
       rd_req_valid <= 1'b0;
     end else if (rd_load) begin
       rd_req_valid <= idx_rd_valid | frm_rd_valid;
+    end else if (rd_req_ready) begin
+      rd_req_valid <= 1'b0;
     end
   end
 
@@ -235,8 +239,12 @@ module cfc_dram
   // Writeback jobs
   // --------------------------------------------------------------------------
 
+  // The write register loads only while it is empty, so dram_wr_ready
+  // reaches only the valid flag and the job's acceptance, and no load enable
+  // of the wide register: an index or clear beat waits one cycle after the
+  // beat before it is taken. Frame beats wait for an empty register anyway.
   assign wr_taken = wr_valid & wr_ready;
-  assign wr_free  = ~wr_valid | wr_ready;
+  assign wr_free  = ~wr_valid;
   assign wb_ready = (job_state == JOB_IDLE);
 
   // A codec read is issued only into an empty write register, which no other

@@ -442,6 +442,7 @@ for the protocol models (Debian package, installed by hand for `make model`).
 | `make rev1150-layout`, `rev1150-signoff` | the 1.15 GHz revision: ECO rounds on copies of the final databases (`REV1150_ROUNDS`, 3 by default), final databases, views and GDS under `build/rev1150`, then its sign-off runs and own checks |
 | `make handoff`, `handoff-fails` | the hand-off views of both revisions (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode) with a manifest, and the failing cases of a missing input |
 | `make bench-fill-fails` | the top testbench's workload run on a fill register that holds every fill part after a frame's first for one cycle, which must fail on its fill cycles per frame |
+| `make bench-board-gap-fails` | the top testbench on a board channel that reloads its request and write registers in the cycle of a handshake, which must fail on the board model's gap check (workload run for writes, random run for read requests) |
 | `make own-checks`, `own-checks-fail` | the project's own checks on the final databases (`OWN_STAGE=placed` for placed ones), and each on its damaged input |
 
 `build/` holds every result and may be a link to a cache folder.
