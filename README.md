@@ -10,7 +10,7 @@ compressed on its way back. The block is built in ASAP7 as a top level
 four times) and the codec (`cfc_codec`), at a core clock of 1.10 GHz, with
 1.15 GHz planned by timing ECO.
 
-![Top level after detailed routing, run layout-19 (on the layout-16 bank's views; route ended clean)](runs/images/grumium_cfc_final_19.png)
+![Top level after detailed routing, run layout-20 (route ended clean)](runs/images/grumium_cfc_final_20.png)
 
 The design is **not signed off**. Every level of this revision was rebuilt
 from synthesis as run layout-20 (`runs/fourteenth_layout.rst`). The bank
@@ -19,13 +19,14 @@ from synthesis as run layout-20 (`runs/fourteenth_layout.rst`). The bank
 load stands within 15% of the slew limit, which took the queue input net
 that layout-17 had left at 322 ps of slew (limit 320 ps) under the limit.
 The codec (same flow) is **SIGNOFF PASS** with 29 checks passed, setup
-+5.9 ps and hold +3.0 ps, the figures of layout-11 again. No top of this
-revision is signed off: the layout-20 top on these partitions reached global
-routing with setup -31.7 ps, hold +3.4 ps at FF and no overflow (layout-19:
--23.3 ps and +6.9 ps), and its detailed route had not ended when this
-revision was recorded. The top's last whole sign-off run is that of
-layout-19 (`runs/thirteenth_layout.rst`, RTL of commit fc7e960), SIGNOFF
-FAIL with 24 passed; its figures stand in `signoff/pending`.
++5.9 ps and hold +3.0 ps, the figures of layout-11 again. The layout-20
+top on these partitions (RTL of commit 5f17636) is routed with no marker
+and its whole sign-off run is SIGNOFF FAIL (`runs/fifteenth_layout.rst`):
+setup -66.5 ps at SS, hold -28.4 ps at FF and 405 pins over the slew limit
+at SS, with its figures in `signoff/pending`. The layout-21 top, on the RTL
+of commit cfafd1a whose board channel registers load only while empty,
+reached global routing with setup -6.5 ps and no overflow, and has no
+detailed route yet.
 
 Since layout-19 the top's RTL has changed as follows, each change with the
 top testbench's runs passing and, where it is cycle-equivalent, described in
@@ -40,7 +41,12 @@ path runs from the distributed reset into a clock gate's enable. The
 response fields follow a one-hot head register, and the request ready gate
 is a module of its own that synthesis maps as one AO21. The top testbench
 measures the fill figures at the SRAM models' write pins. The locked bank
-die-area goal is now 17,060.24 um2, which the frozen outline meets.
+die-area goal is now 17,060.24 um2, which the frozen outline meets. Since
+layout-20 the board channel's read-request and write registers load only
+while empty, so that no board ready pin reaches a wide load enable, and a
+request or write beat follows the one before no earlier than the second
+cycle after its handshake (Grumium-CFC Interface, section 3), which the
+board model checks.
 
 | Level | Die (W x H, um) | Core (W x H, um) |
 |---|---|---|
@@ -55,14 +61,15 @@ measured and the run that made it. The bench figures come from the sign-off
 bench check on this revision (commit 5f17636), the placed figures from run
 place-5 (`runs/second_placement.rst`), the partitions' layout figures from
 run layout-20 (`runs/fourteenth_layout.rst`, flow of commit f1c4a64), the
-top's final figures from runs layout-19 (`runs/thirteenth_layout.rst`, RTL
-of commit fc7e960) and layout-12 (`runs/tenth_layout.rst`), and its
-global-route figures from run layout-20.
+top's final figures from runs layout-20 (`runs/fifteenth_layout.rst`, RTL
+of commit 5f17636), layout-19 (`runs/thirteenth_layout.rst`, RTL of commit
+fc7e960) and layout-12 (`runs/tenth_layout.rst`), and its global-route
+figures from run layout-21 (RTL of commit cfafd1a).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, base, placed WNS at SS with OCV | 0.909 ns | bank +23.1 ps, codec +76.6 ps, top +21.5 ps | place-5 |
-| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +9.0 ps (hold +1.2 ps), codec +5.9 ps (hold +3.0 ps); top of layout-19 -73.1 ps (hold -14.3 ps FF; -23.3 ps at global routing; layout-20 top at global routing -31.7 ps, hold +3.4 ps FF; layout-12: -117.0 ps, hold -22.5 ps FF); flat across the levels on layout-19 -73.1 ps (hold -7.5 ps TT, -20.7 ps FF; layout-12: -125.8 ps) | layout-20, layout-19, layout-12 |
+| Core clock, WNS at SS | 0.909 ns | final, sign-off: bank +9.0 ps (hold +1.2 ps), codec +5.9 ps (hold +3.0 ps); top of layout-20 -66.5 ps (hold -28.4 ps FF; -31.7 ps at global routing; layout-21 top at global routing -6.5 ps); top of layout-19 -73.1 ps (hold -14.3 ps FF; layout-12: -117.0 ps, hold -22.5 ps FF); flat across the levels on layout-19 -73.1 ps (hold -7.5 ps TT, -20.7 ps FF; layout-12: -125.8 ps) | layout-21, layout-20, layout-19, layout-12 |
 | Clock skew across the hierarchy | 100 ps | 172.6 ps at SS, 140.2 ps at TT, 126.9 ps at FF, flat on the final netlists (own check); layout-12: 145.9, 124.6 and 114.1 ps | layout-19, layout-12 |
 | Top channel width | 12 um | 11.664 um between columns, 11.976 um between bank rows (own layout check on the final top) | layout-19 |
 | Tag path at 869.6 ps (placed, ideal clocks) | 490 ps of logic | slack +337 ps | place-5, `make bank-paths` |
@@ -370,16 +377,15 @@ Closed in this revision, run layout-20 (`runs/fourteenth_layout.rst`):
 Open, with figures in `signoff/pending`:
 
 - No top of this revision is signed off. The layout-20 top (RTL of commit
-  5f17636) reached global routing with setup -31.7 ps (dram_wr_ready into
-  u_dram's write-register gate; a skid entry in the write register would
-  remove it, an RTL change not made), hold +3.4 ps at FF and no overflow,
-  with 5,485 hold cells (layout-19: 3,168), and its detailed route had not
-  ended when this revision was recorded. The last whole top sign-off run,
-  layout-19's, left open setup -73.1 ps at SS, output setup -19.8 ps, hold
-  -14.3 ps at FF on 213 endpoints, 106 pins over the slew limit at SS,
-  clock pin slew 117.3 ps at TT on one leaf and port-register skew
-  104.3 ps on 2 registers; setup lost 50 ps between global routing and the
-  routed database there.
+  5f17636), routed with no marker, is SIGNOFF FAIL: setup -66.5 ps at SS on
+  393 endpoints (board read data into u_dram's index response entry), hold
+  -13.8 ps at TT and -28.4 ps at FF (u_index.rsp_slot into u_miss.old_slot),
+  and 405 pins over the slew limit at SS (worst 539.8 ps). Once routed, the
+  east partitions' clock pins arrive 59 ps after the west banks' at SS,
+  where the tree had set them within 13 ps. The layout-21 top (RTL of
+  commit cfafd1a) reached global routing with setup -6.5 ps, hold -5.3 ps at
+  FF with the 20 ps input margin included, and a tree spread of 134.5 ps,
+  and has no detailed route, sign-off run or own checks.
 - Clock skew across the hierarchy: 172.6 ps flat at SS (layout-19; 145.9 ps
   at layout-12). Global-route parasitics balanced the partition clock pins
   within 19.8 ps, and once routed banks 1 and 3 arrive 38 ps after banks 0
