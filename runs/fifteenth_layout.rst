@@ -66,7 +66,17 @@ The sign-off run (``signoff/grumium_cfc.toml``, on commit 95fc974) reads:
                 u_miss.old_slot[4]$_DFFE_PP_/D; 4 of 23633 endpoints miss
            fail hold/func/FF: -0.028377 ns (at least 0), same path; 76 of 23633 endpoints miss
 
-The shift mode reads the same slew and hold figures. The checks that had
+   OPEN  clocks       13 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.054776 ns (at most 0.04545),
+                u_chan_bank3_req.ctrl_out[1]$_SDFF_PP0_/CLK; 2 of 5690 port registers over
+           fail slew/func/TT: 72.708 ps (at most 60), u_port0.slot_write[6]$_DFFE_PP_/CLK;
+                5 of 9809 pins over
+
+The shift mode reads the same slew and hold figures. The leaf split that
+now takes leaves behind wire repeaters took the clock pins over the limit
+from layout-19's 27 (117.3 ps) to 5 (72.7 ps), and the port-register skew
+from 104.3 ps to 54.8 ps. Gatesim passed on the netlist with the request
+ready gate as its own module. The checks that had
 ended when this record was written are listed in section 4.
 
 Against layout-19's top (setup -73.1 ps, hold -14.3 ps at FF, 106 pins
@@ -126,4 +136,7 @@ partitions' clock pins between 364.7 ps (u_bank3) and 414.3 ps (u_bank2).
 - Slew at the top is over the limit on 405 pins at SS. Repair on the routed
   top stalled the route in layout-13; the repair must move ahead of the
   detailed route.
+- The project's own checks (scan, layout, flat timing, idle power, IR) were
+  not run on the layout-20 top, so their figures in the README stay those
+  of layout-19.
 - The layout-21 top must be routed and signed off.

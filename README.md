@@ -380,12 +380,16 @@ Open, with figures in `signoff/pending`:
   5f17636), routed with no marker, is SIGNOFF FAIL: setup -66.5 ps at SS on
   393 endpoints (board read data into u_dram's index response entry), hold
   -13.8 ps at TT and -28.4 ps at FF (u_index.rsp_slot into u_miss.old_slot),
-  and 405 pins over the slew limit at SS (worst 539.8 ps). Once routed, the
+  405 pins over the slew limit at SS (worst 539.8 ps), clock pin slew
+  72.7 ps at TT on 5 pins (layout-19: 117.3 ps on 27) and port-register
+  skew 54.8 ps on 2 registers (layout-19: 104.3 ps). Once routed, the
   east partitions' clock pins arrive 59 ps after the west banks' at SS,
   where the tree had set them within 13 ps. The layout-21 top (RTL of
   commit cfafd1a) reached global routing with setup -6.5 ps, hold -5.3 ps at
   FF with the 20 ps input margin included, and a tree spread of 134.5 ps,
-  and has no detailed route, sign-off run or own checks.
+  and has no detailed route, sign-off run or own checks. The own checks
+  were not run on the layout-20 top either, so their figures stay those of
+  layout-19.
 - Clock skew across the hierarchy: 172.6 ps flat at SS (layout-19; 145.9 ps
   at layout-12). Global-route parasitics balanced the partition clock pins
   within 19.8 ps, and once routed banks 1 and 3 arrive 38 ps after banks 0
