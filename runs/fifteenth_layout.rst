@@ -52,7 +52,13 @@ so the detailed route adds about 59 ps to the branch of the east partitions.
 The worst clock slew stands at the input of the tree builder's wire
 repeater wire35473 on that branch.
 
-The sign-off run (``signoff/grumium_cfc.toml``, on commit 95fc974) reads:
+The sign-off run (``signoff/grumium_cfc.toml``, on commit 95fc974) took
+about 45 minutes on 10 cores and ends SIGNOFF FAIL with 26 checks passed,
+drc, lvs, routing, ir, gatesim and equiv among them. It is open on slack,
+clocks and electrical, and record fails because the recorded top figures
+are layout-12's (cell area 8,229.5 against 7,588 um2, setup -66.5 against
+-117.0 ps, wire length 1.545 against 1.371 m); the run was not repeated
+with ``--record``. The open checks read:
 
 .. code-block:: text
 

@@ -75,7 +75,7 @@ layout-19  grumium_cfc  groute     -23.3   -206      +6.9      0         none   
 layout-20  cfc_bank     final      +9.0    0         +1.2      0         0       2,946       fourteenth_layout.rst
 layout-20  cfc_codec    final      +5.9    0         +3.0      0         0       3,663       fourteenth_layout.rst
 layout-20  grumium_cfc  groute     -31.7   -94.7     +3.4      0         none    not kept    fourteenth_layout.rst
-layout-20  grumium_cfc  final      -66.5   -10,370   -28.4     0         0       not read    fifteenth_layout.rst
+layout-20  grumium_cfc  final      -66.5   -10,370   -28.4     0         0       8,230       fifteenth_layout.rst
 layout-21  grumium_cfc  groute     -6.5    -12.8     -5.3      0         none    not kept    fifteenth_layout.rst
 =========  ===========  =========  ======  ========  ========  ========  ======  ==========  ====================
 
@@ -99,8 +99,7 @@ rows give the bank's sign-off figures (setup at SS and hold over all
 corners, the cell area from sign-off). The layout-18 and layout-19 tops ran
 on the layout-16 bank's views in a second build folder. The layout-20 partition rows give
 their sign-off figures in the same way, and the layout-20 top's final row
-gives its sign-off figures (setup and TNS at SS, hold at FF), with its cell
-area not read. The layout-21 top ran on copies of the layout-20 partitions
+gives its sign-off figures (setup and TNS at SS, hold at FF, cell area). The layout-21 top ran on copies of the layout-20 partitions
 in a second build folder, and its hold at global routing includes the 20 ps
 input hold margin of the board-input registers.
 

@@ -21,7 +21,8 @@ that layout-17 had left at 322 ps of slew (limit 320 ps) under the limit.
 The codec (same flow) is **SIGNOFF PASS** with 29 checks passed, setup
 +5.9 ps and hold +3.0 ps, the figures of layout-11 again. The layout-20
 top on these partitions (RTL of commit 5f17636) is routed with no marker
-and its whole sign-off run is SIGNOFF FAIL (`runs/fifteenth_layout.rst`):
+and its whole sign-off run is SIGNOFF FAIL with 26 checks passed, drc
+and lvs among them (`runs/fifteenth_layout.rst`):
 setup -66.5 ps at SS, hold -28.4 ps at FF and 405 pins over the slew limit
 at SS, with its figures in `signoff/pending`. The layout-21 top, on the RTL
 of commit cfafd1a whose board channel registers load only while empty,
