@@ -160,10 +160,10 @@ sequence below is run after every core reset and before any host traffic.
    every frame that the hosts can address (frame F is in beat F/8). The reset
    value covers the whole table of 2^25 beats.
 4. Write CTRL with CLEAR = 1 and ENABLE = 0 (0x2).
-5. Wait until STATUS.CLEAR_BUSY is 0. The clear writes at most one beat a
-   cycle, so the whole table takes at least 2^25 cycles (30.5 ms at 1.10 GHz,
-   29.2 ms at 1.15 GHz). It also walks the index cache again (2048 cycles),
-   and CLEAR_BUSY covers both.
+5. Wait until STATUS.CLEAR_BUSY is 0. The clear writes at most one beat every
+   two cycles, so the whole table takes at least 2^26 cycles (61.0 ms at
+   1.10 GHz, 58.4 ms at 1.15 GHz). It also walks the index cache again
+   (2048 cycles), and CLEAR_BUSY covers both.
 6. Write SLOT_LIMIT if the frame store is smaller than its reset value allows.
 7. Write CTRL with ENABLE = 1 (0x1). STATUS.READY then reads 1 and the host
    ports open.
